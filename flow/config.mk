@@ -77,12 +77,17 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 
 # routing
 # Global routing of variant p3 needed 30 rounds, an NDR dropped from a payload clock net and 30
-# more to clear its overflow (47 minutes); its repair then met hold misses of up to 100 ps at
-# global-route parasitics and mended under 40 endpoints a minute, so the repair at global route
-# is skipped and sign-off lists what that leaves. Overflow must be cleared: with ten rounds and
-# -allow_congestion the flow's incremental route after power recovery stopped on the 265
-# overflows left (GRT-0116), so the stock rounds stay.
+# more to clear its overflow (47 minutes). The flow's own repair at global route also repairs
+# hold, which then mended under 40 endpoints a minute, so it is skipped; flow/post_grt.tcl
+# repairs instead, at global-route parasitics: clock loads that the router made slow get a
+# buffer of their own, then slew and capacitance, setup, the design rules again and hold
+# (run full-pass-p7: setup -377 to -8.9 ps, hold -122 to +8.4 ps). Overflow must be cleared:
+# with ten rounds and -allow_congestion the flow's incremental route after power recovery
+# stopped on the 265 overflows left (GRT-0116), so the stock rounds stay.
 export SKIP_INCREMENTAL_REPAIR ?= 1
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_grt.tcl
+export POST_GRT_CLOCK_SLEW ?= 150
+export POST_GRT_HOLD ?= 1
 # The first detailed route (8 threads) took 39 minutes and 28 GB for its first pass and left
 # 24,359 markers, so the router stops after four passes and what it leaves is
 # listed by sign-off's routing check.
