@@ -155,3 +155,11 @@ run is described in the record named in the first column.
      - 
      - 
      - +2.8% in repair
+   * - full-pass-base, make signoff from a clean build (commit 101fc4a)
+     - GDS and full sign-off (FAIL: stale pending rows; open slack, clocks, electrical, routing, lvs, ir)
+     - −265.4 (signoff, SS)
+     - −14,100 (signoff, SS)
+     - −96.8 (signoff, FF), 138 endpoints
+     - 0 at global route (stock rounds, 35 min)
+     - 8 router markers after five passes; signoff drc passes
+     - 36,319 (8,229 cells and 28,090 macros)
