@@ -88,10 +88,10 @@ export SKIP_INCREMENTAL_REPAIR ?= 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_grt.tcl
 export POST_GRT_CLOCK_SLEW ?= 150
 export POST_GRT_HOLD ?= 1
-# The first detailed route (8 threads) took 39 minutes and 28 GB for its first pass and left
-# 24,359 markers, so the router stops after four passes and what it leaves is
-# listed by sign-off's routing check.
-export DETAILED_ROUTE_END_ITERATION ?= 4
+# The detailed router is bounded so that a route that does not converge ends within a session.
+# In run full-pass-base its passes left 28,984, 5,006, 3,551, 175 and 8 markers, the last in 3
+# minutes, so the bound was what left the 8: four more passes are allowed now.
+export DETAILED_ROUTE_END_ITERATION ?= 8
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_report.tcl
