@@ -11,10 +11,10 @@ two register stages. Control registers sit on a daisy-chained ring with its own
 OpenROAD-flow-scripts and the project's own floorplan, pin, power grid, scan
 and placement hooks.
 
-![slice after the clock tree, variant p3](runs/tree_p3.png)
+![final layout of run full-pass-base](runs/final_base.png)
 
-The picture shows the tree database of run place-verdict-region (flow variant
-`p3`), cells colored by unit: two rows of ten banks in five columns, the
+The picture shows the final database of run full-pass-base (flow variant
+`base`), cells colored by unit: two rows of ten banks in five columns, the
 center channel with the crossbar spine and both payload register rows (blue),
 the ring node (yellow) and intake on the west, and the verdict queue (green)
 against the east side of the macro field, next to the verdict port.
@@ -23,63 +23,73 @@ against the east side of the macro field, next to the verdict port.
 
 The design is **not signed off**. RTL freeze is declared at commit `3225919`
 (the RTL has not changed since), and the outline that 48% utilization fixes
-from it is stated below. The first full pass (run full-pass-p3) has not
-reached GDS: its global route cleared overflow, but at global-route parasitics
-the tree no longer balances (hold −100 ps on 3,494 endpoints); a second global
-route with its overflow rounds bounded stopped on the overflow it left, and no
-detailed route of this design has finished. The likely cause of the hold
-misses, seen when the tree database is timed with the platform's clock-wire
-estimate, is the tree builder's split of `core_clk` into a tree for the clock
-gates and one for the registers behind eleven delay buffers (run
-full-pass-p3); it is not yet confirmed at global-route parasitics. So `make signoff` has not run end to end,
-and the full sign-off run in both modes is still to come. signoff/pending lists
-every check that is not met, with its figure or the reason it has none; the
-logic checks (equiv, rtl, gatesim, structure, crossings) and placement, macros
-and grid pass on the tree database.
+from it is stated below.
+
+`make signoff` has run end to end once, from a clean build at commit `101fc4a`
+(run full-pass-base, 197 minutes): the flow to GDS, `signoff run
+signoff/srt_slice.toml` in both modes with `--record` (runs/signoff.csv), the
+scan shift simulation of the final netlist and the own checks. Its verdict was
+SIGNOFF FAIL. On the routed database gatesim, equiv, rtl, structure,
+crossings, size, placement, macros, grid, antenna, power, drc, corners,
+parasitics, sdc, constrained, exceptions, design, bench, coverage, mutants and
+goals pass; those of them that the verdict lists as failed did so only because
+signoff/pending still carried their rows from before routing, and the rows are
+gone now. What the routed design misses stands in signoff/pending with its
+figure and cause:
+
+- slack: setup −265.4 ps at SS on 299 endpoints, hold −96.8 ps at FF on 138
+  endpoints (both modes share the hold misses);
+- clocks: clock slew up to 236.9 ps at TT on 244 clock pins (limit 60 ps);
+- electrical: slew over 0.32 ns on 518 pins at SS, one pin 0.6 fF over its
+  capacitance limit;
+- routing and lvs: one short on M2 among three nets and two spacing markers to
+  the rails, left by the router's bound of four passes (now eight);
+- ir: 3.78% drop on VDD and 4.73% on VSS against 3%;
+- own clock report: verdict port registers up to 39.5 ps from the mean
+  core_clk arrival against 30 ps (key `port_window`).
+
+The slack, clock slew and electrical misses come from the global-route stage,
+where this run repaired nothing. flow/post_grt.tcl, now the flow's
+`POST_GLOBAL_ROUTE_TCL`, buffers the clock loads that the router made slow,
+then repairs slew, capacitance, setup and hold at global-route parasitics. On
+that run's global-route database it took setup from −377.5 to −8.9 ps and hold
+from −122.1 to +8.4 ps in five minutes (run full-pass-p7, flow estimates);
+the detailed route and sign-off of that database had not finished when these
+figures were written. The IR drop needs a denser grid over the center
+channel, which takes the flow back to the floorplan.
 
 Outline at RTL freeze (run place-verdict-region, flow variant `p3`): the
 outline script counts 6,506 um2 of cells (every flop at the area of its scan
 flop) and 28,090 um2 of macros (20 banks of 16.72 x 84.00 um). At 48%
 utilization the core is 72,075 um2, 381.35 x 189.00 um (700 rows), and the die
-385.67 x 193.32 um, 74,557 um2. After placement, the clock tree and repair the
-cells take 8,543 um2 and utilization is 50.8% (run place-verdict-region, tree
-database).
+385.67 x 193.32 um, 74,557 um2. The final database of run full-pass-base has
+the same outline, 48,826 cells and 50.8% utilization.
 
-Since the last figures were recorded, four changes came out of the runs: the
-classifier's clock-gate enables no longer wait for `verd_ready` (41 of the 50
-setup misses of run cts-nb20-plan); the scan chains are ordered by clock leaf
-after the tree (hold buffers 12,268 to 514 in the flow, runs
-cts-scan-by-leaf and place-verdict-region); the verdict queue is held east of
-the macro field during global placement (placed WNS +8.4 ps); and the SRAM
-branch's nets no longer share their buffers' names, which had stopped
-signoff's netlist reader.
-
-Figures below name their run; layout figures come from flow variant `p3`,
-built with the hooks of commit `2840410` on the RTL of `3225919` and its tree
-database mended by `runs/eco-scan-tail.tcl` (commit `62d46de`); bench,
-coverage and mutant figures from the sign-off tool at commit `c6b13c7`.
-Figures that rest on the SRAM's typical-only timing view, or on the flow's
-wire estimates before routing, are estimates.
+Figures below name their run. Those of run full-pass-base come from commit
+`101fc4a` (sign-off on the final database with extracted parasitics, and the
+own checks with signoff's SPEF of each corner); bench, coverage and mutant
+figures come from the same sign-off run. Paths through the SRAM rest on its
+typical-only timing view and are estimates.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS | 833 ps, 25 ps uncertainty, 5% OCV | placed +8.4 ps (ideal clocks); after the tree −19.0 ps on 4 stage-1 payload gate enables; at global-route parasitics −82.4 ps on 14 of them (estimates, not routed) | runs place-verdict-region, full-pass-p3 |
-| Hold | 8 ps uncertainty, at FF | met with 10 ps margin after the tree (M5 clock-wire estimate, 514 hold buffers); −100.4 ps on 3,494 endpoints at global-route parasitics | runs place-verdict-region, full-pass-p3 |
+| Core clock, setup at SS | 833 ps, 25 ps uncertainty, 5% OCV | −265.4 ps on 299 endpoints (func); met in shift; at global-route parasitics after flow/post_grt.tcl −8.9 ps (estimate) | signoff `slack`, run full-pass-base; run full-pass-p7 |
+| Hold | 8 ps uncertainty, at FF | −96.8 ps on 138 endpoints in both modes; +8.4 ps at global-route parasitics after flow/post_grt.tcl (estimate) | signoff `slack`, run full-pass-base; run full-pass-p7 |
 | Throughput | one descriptor per cycle (100%) | 100% | bench run `workload`, sign-off `bench` |
 | Descriptor to verdict | 15 cycles or fewer | 13 cycles | bench run `workload` |
-| Bank read latency | 7 cycles or fewer, equal for every bank | 6 cycles for all 20 banks; worst stage slack −19.2 ps at SS (bank 3), placement estimate with the platform's wire RC | crossbar unit testbench, `make own-latency` on the tree database of p3 |
-| Payload register stages | exactly two on every bit | two on all 1,088 bits | `scripts/layout_report.tcl` on the tree database of p3 |
-| Bank count and size | 14 to 20 banks, nearest 48,000 cells | 20 banks; 35,411 cells synthesized, 48,826 after the tree and repair | sign-off `size`, layout report on p3 |
-| Utilization | 48% at start | 48% at the floorplan, 50.8% after the tree (cells 8,543 um2, macros 28,090 um2, core 72,075 um2) | run place-verdict-region |
-| Outline | about twice as wide as tall | die 385.67 x 193.32 um, core 381.35 x 189.00 um | run place-verdict-region |
-| Vt mix | SLVT at most 28% of cells | 6.5% | layout report on p3 |
-| Scan | 16 chains, no chain across a domain | 16 chains of 610 to 756 flops, ordered by clock leaf after the tree; shift simulation passes on the tree netlist of p3 | `make scan-sim` on p3 |
+| Bank read latency | 7 cycles or fewer, equal for every bank | 6 cycles for all 20 banks; worst stage slack −182.2 ps at SS (bank 1, crossbar address register) | `make own-latency` in run full-pass-base |
+| Payload register stages | exactly two on every bit | two on all 1,088 bits | layout report, run full-pass-base |
+| Bank count and size | 14 to 20 banks, nearest 48,000 cells | 20 banks; 35,411 cells synthesized, 48,826 in the final database | sign-off `size`, layout report, run full-pass-base |
+| Utilization | 48% at start | 48% at the floorplan, 50.8% final (cells 8,229 um2 by signoff, macros 28,090 um2, core 72,075 um2) | run full-pass-base |
+| Outline | about twice as wide as tall | die 385.67 x 193.32 um, core 381.35 x 189.00 um | run full-pass-base |
+| Vt mix | SLVT at most 28% of cells | 6.5% | layout report, run full-pass-base |
+| Scan | 16 chains, no chain across a domain | 16 chains of 610 to 756 flops (11,939 flops), ordered by clock leaf; shift simulation of the final netlist passes | run full-pass-base |
 | Clock gating | throughout | every wide register group with an enable but the verdict queue's head; test enable on `scan_en` | specification, section Clocks, resets and modes |
-| Signal layers | M1 to M7, M8 and M9 power only | open: not routed | |
-| Static IR drop | 3% per rail | open: not run; bump feed points in `signoff/power_sources.toml` | |
-| Clock skew, SRAM clock lead, payload row skew, port window | 30 ps port window, 25 ps lead at FF, 10 ps row skew at FF | row skew 5.7 ps at FF (met); SRAM lead −19.7 to +26.1 ps at FF; payload input registers −41.6 to +19.2 ps, verdict registers −26.7 to +31.7 ps from the mean at FF (`make own-clock`, platform clock RC, before routing) | run place-verdict-region |
-| DRC, LVS, antennas | clean | open: not routed | |
-| Logic | equivalent to the RTL, crossings listed | equiv, rtl, gatesim, structure, crossings pass on the tree database of p3 | sign-off `--only` on p3 |
+| Signal layers | M1 to M7, M8 and M9 power only | signals on M2 to M7, none above M7 | signoff `routing`, layout report, run full-pass-base |
+| Static IR drop | 3% per rail | VDD 3.78%, VSS 4.73% (open) | signoff `ir`, run full-pass-base |
+| Clock skew, SRAM clock lead, payload row skew, port window | 30 ps port window, 25 ps lead at FF, 10 ps row skew at FF | SRAM lead 29.3 ps at least at FF (met); payload row skew 6.9 ps at FF (met); port window: verdict registers 32.7 ps at FF and 39.5 ps at SS (open), others within 23 ps; signoff's port skew passes (39.5 ps against 41.65); core_clk skew 136 ps at FF | `make own-clock` and signoff `clocks`, run full-pass-base |
+| DRC, LVS, antennas | clean | drc and antenna pass; lvs and routing: one M2 short (open) | signoff, run full-pass-base |
+| Logic | equivalent to the RTL, crossings listed | equiv, rtl, gatesim, structure, crossings pass on the final database | signoff, run full-pass-base |
 | Coverage | 90% of lines and branches | passes | sign-off `coverage` |
 | Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 | sign-off `mutants` |
 
