@@ -1,5 +1,5 @@
 First full pass to GDS: make signoff from a clean build (variant base)
-=====================================================================
+======================================================================
 
 ``make signoff THREADS=12 SIGNOFF_RECORD=--record`` at commit ``101fc4a``
 (RTL of ``3225919``, flow hooks as committed then), with the flow's results

@@ -1,5 +1,5 @@
 Repair at global route: flow/post_grt.tcl (variant p7)
-=====================================================
+======================================================
 
 Flow variant ``p7``: the synthesis, floorplan, placement and tree databases of
 run full-pass-base copied unchanged, and its global-route database
@@ -72,5 +72,36 @@ with no slew or capacitance violation left (``report_check_types``).
 Detailed route and sign-off
 ---------------------------
 
+.. image:: final_p7.png
+
+Final database of variant ``p7``, colored as in run full-pass-base.
+
 Variant ``p7`` was then routed by the flow (``make finish``, 14 threads, with
 the bound of four router passes that run full-pass-base had).
+The router took 97 minutes; its markers after each pass were 34,823, 6,915,
+5,466, 447 and 33 (8 shorts on M2, V2 and M3, 20 metal spacing on M3 and M4).
+Wire: 969,933 um. Fill, the final report and the GDS followed.
+
+Sign-off of this database was run in part only, for lack of time in the
+session: ``signoff run signoff/srt_slice.toml -D variant=p7 --only
+slack,clocks,electrical,routing --out build/signoff/p7``. Its results, against
+run full-pass-base on the same tree::
+
+   setup/func/SS   -0.094173 ns, u_crossbar.spine_write_bank[1]/QN to
+                   u_crossbar.u_bank[12].bank_x1_we/D; 170 of 26762 endpoints
+                   miss, by 3.276 ns in all        (base: -265.4 ps, 299, 14.1 ns)
+   setup/func/TT, setup/func/FF: met              (base: TT -3.6 ps)
+   hold/func/FF    -0.001229 ns, u_crossbar.g_column[4].column_write_data[37]/QN
+                   to u_crossbar.u_bank[17].u_ram.u_macro/wd_in[37];
+                   1 of 26754 endpoints             (base: -96.8 ps, 138)
+   hold/shift/FF   the same endpoint; setup in shift met
+   electrical      slew over 0.32 ns on 72 pins at SS, 3 at TT and FF; worst
+                   u_merge.u_out_gate.u_cell/SE 0.43 ns, the scan enable of a
+                   clock gate; no capacitance miss   (base: 518 pins, 0.83 ns)
+
+The clocks and routing checks of that run had not finished when this record
+was written. Not run on this database: the logic checks, drc, lvs, ir,
+power, the other checks of the configuration, and the own checks. The scan
+enable's slew is a net that no repair buffers (the flow's SDC leaves the
+scan enable free), which is the next thing to look at there, with the setup
+misses into the crossbar's bank request registers.

@@ -163,3 +163,11 @@ run is described in the record named in the first column.
      - 0 at global route (stock rounds, 35 min)
      - 8 router markers after five passes; signoff drc passes
      - 36,319 (8,229 cells and 28,090 macros)
+   * - full-pass-p7, flow/post_grt.tcl on the global route of full-pass-base
+     - GDS; signoff --only slack, electrical (clocks, routing not finished)
+     - −94.2 (signoff, SS); −8.9 at global route
+     - −3,276 (signoff, SS)
+     - −1.2 (signoff, FF), 1 endpoint; +8.4 at global route
+     - 0 (that of full-pass-base, then incremental)
+     - 33 router markers after five passes
+     - 

@@ -53,9 +53,12 @@ where this run repaired nothing. flow/post_grt.tcl, now the flow's
 `POST_GLOBAL_ROUTE_TCL`, buffers the clock loads that the router made slow,
 then repairs slew, capacitance, setup and hold at global-route parasitics. On
 that run's global-route database it took setup from −377.5 to −8.9 ps and hold
-from −122.1 to +8.4 ps in five minutes (run full-pass-p7, flow estimates);
-the detailed route and sign-off of that database had not finished when these
-figures were written. The IR drop needs a denser grid over the center
+from −122.1 to +8.4 ps in five minutes (run full-pass-p7, flow estimates).
+That database, routed to GDS, was judged by signoff for slack and electrical
+only (`--only`): setup −94.2 ps at SS on 170 endpoints and met at TT and FF,
+hold −1.2 ps on one SRAM write-data pin, slew over the limit on 72 pins at SS
+(the worst on clock gates' scan enable); its router left 33 markers. The rest
+of its sign-off has not been run. The IR drop needs a denser grid over the center
 channel, which takes the flow back to the floorplan.
 
 Outline at RTL freeze (run place-verdict-region, flow variant `p3`): the
@@ -73,8 +76,8 @@ typical-only timing view and are estimates.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS | 833 ps, 25 ps uncertainty, 5% OCV | −265.4 ps on 299 endpoints (func); met in shift; at global-route parasitics after flow/post_grt.tcl −8.9 ps (estimate) | signoff `slack`, run full-pass-base; run full-pass-p7 |
-| Hold | 8 ps uncertainty, at FF | −96.8 ps on 138 endpoints in both modes; +8.4 ps at global-route parasitics after flow/post_grt.tcl (estimate) | signoff `slack`, run full-pass-base; run full-pass-p7 |
+| Core clock, setup at SS | 833 ps, 25 ps uncertainty, 5% OCV | −265.4 ps on 299 endpoints (func); met in shift; with flow/post_grt.tcl −94.2 ps on 170 endpoints, met at TT and FF (variant p7, signoff `--only`) | signoff `slack`, run full-pass-base; run full-pass-p7 |
+| Hold | 8 ps uncertainty, at FF | −96.8 ps on 138 endpoints in both modes; with flow/post_grt.tcl −1.2 ps on one endpoint (variant p7, signoff `--only`) | signoff `slack`, run full-pass-base; run full-pass-p7 |
 | Throughput | one descriptor per cycle (100%) | 100% | bench run `workload`, sign-off `bench` |
 | Descriptor to verdict | 15 cycles or fewer | 13 cycles | bench run `workload` |
 | Bank read latency | 7 cycles or fewer, equal for every bank | 6 cycles for all 20 banks; worst stage slack −182.2 ps at SS (bank 1, crossbar address register) | `make own-latency` in run full-pass-base |
