@@ -99,8 +99,15 @@ run full-pass-base on the same tree::
                    u_merge.u_out_gate.u_cell/SE 0.43 ns, the scan enable of a
                    clock gate; no capacitance miss   (base: 518 pins, 0.83 ns)
 
-The clocks and routing checks of that run had not finished when this record
-was written. Not run on this database: the logic checks, drc, lvs, ir,
+   clocks          clock slew 123.8 ps at TT on 250 of 11939 clock pins (base:
+                   236.9 ps on 244); port skew of core_clk at SS 47.5 ps against
+                   41.65, one register (u_classifier.head_entry[48]; base passed
+                   at 39.5 ps)
+   routing         7 shorts (M2 and M3, among them VDD to clock_pad_net_65114064
+                   at (143.0, 68.9) um, as in base) and 11 spacing markers,
+                   most near x = 191 and 310 um in the centre channel
+
+The routing and clocks checks took 698 and 876 s. Not run on this database: the logic checks, drc, lvs, ir,
 power, the other checks of the configuration, and the own checks. The scan
 enable's slew is a net that no repair buffers (the flow's SDC leaves the
 scan enable free), which is the next thing to look at there, with the setup

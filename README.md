@@ -54,11 +54,13 @@ where this run repaired nothing. flow/post_grt.tcl, now the flow's
 then repairs slew, capacitance, setup and hold at global-route parasitics. On
 that run's global-route database it took setup from −377.5 to −8.9 ps and hold
 from −122.1 to +8.4 ps in five minutes (run full-pass-p7, flow estimates).
-That database, routed to GDS, was judged by signoff for slack and electrical
-only (`--only`): setup −94.2 ps at SS on 170 endpoints and met at TT and FF,
-hold −1.2 ps on one SRAM write-data pin, slew over the limit on 72 pins at SS
-(the worst on clock gates' scan enable); its router left 33 markers. The rest
-of its sign-off has not been run. The IR drop needs a denser grid over the center
+That database, routed to GDS, was judged by signoff for slack, electrical,
+clocks and routing only (`--only`): setup −94.2 ps at SS on 170 endpoints and
+met at TT and FF, hold −1.2 ps on one SRAM write-data pin, slew over the limit
+on 72 pins at SS (the worst on clock gates' scan enable), clock slew 123.8 ps
+on 250 pins, core_clk port skew 47.5 ps at SS on one register against 41.65,
+and 7 shorts with 11 spacing markers from a router bounded at four passes. The
+rest of its sign-off has not been run. The IR drop needs a denser grid over the center
 channel, which takes the flow back to the floorplan.
 
 Outline at RTL freeze (run place-verdict-region, flow variant `p3`): the
