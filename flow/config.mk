@@ -72,6 +72,11 @@ export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 export HOLD_SLACK_MARGIN = 10
+# Detailed routing lengthened nets beyond their global-route estimate: slew at the merge's clock
+# gate enables went from under the limit to 0.43 ns and setup lost 85 ps (run full-pass-p7).
+export SETUP_SLACK_MARGIN = 20
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 
@@ -92,6 +97,7 @@ export POST_GRT_HOLD ?= 1
 # In run full-pass-base its passes left 28,984, 5,006, 3,551, 175 and 8 markers, the last in 3
 # minutes, so the bound was what left the 8: four more passes are allowed now.
 export DETAILED_ROUTE_END_ITERATION ?= 8
+export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/eco_route.tcl
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_report.tcl
