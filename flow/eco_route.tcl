@@ -7,8 +7,14 @@
 
 orfs_write_db $::env(RESULTS_DIR)/5_2_route_unrepaired.odb
 
+# Nets that the repair changes are estimated from placement, since the global routes that come
+# back with the database miss some pins (RSZ-0074). Timing reads the extraction, which reaches
+# the timer only through SPEF.
+estimate_parasitics -placement
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_2_route_unrepaired.spef
+read_spef $::env(RESULTS_DIR)/5_2_route_unrepaired.spef
 puts "eco_route: before repair"
 report_worst_slack -max
 report_worst_slack -min
@@ -40,6 +46,21 @@ foreach inst [$block getInsts] {
 set pins_before [eco_net_pins $block]
 
 global_route -start_incremental
+
+# Clock sinks over the 60 ps clock slew limit at TT: 270 on 41 nets in run full-pass-p7, where
+# the slow corner's slew on them was 1.01 to 1.5 times the typical one (median 1.05), so loads
+# are judged here at SS against 55 ps. Their drivers are sized up, and registers and banks still
+# slow get a buffer of their own. The odb edits leave the estimator behind, so parasitics are estimated
+# afresh and the extraction read again over them.
+source [file join [file dirname [info script]] clock_split.tcl]
+set clock_slew_limit 55
+size_up_slow_clock_drivers $clock_slew_limit
+split_slow_clock_loads $clock_slew_limit eco_clock_split 1
+estimate_parasitics -placement
+suppress_message STA 1651
+read_spef $::env(RESULTS_DIR)/5_2_route_unrepaired.spef
+unsuppress_message STA 1651
+
 repair_design_helper
 repair_timing_helper -setup
 repair_timing_helper -hold
@@ -54,8 +75,6 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
@@ -75,8 +94,19 @@ dict for {name members} $pins_after {
   }
   incr rerouted
 }
-puts "eco_route: [expr {[llength [$block getInsts]] - [llength $locked]}] cells new or changed, $rerouted nets rerouted"
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    incr changed
+  }
+}
+puts "eco_route: $changed cells new or resized, $rerouted nets rerouted"
+
+# Global routes restored from the database's guides count as overflowing (GRT-0116 on the first
+# ECO), so the changed nets get their guides regardless and the detailed router clears them.
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 detailed_route {*}$::all_args
 if {[repair_antennas]} {
@@ -84,6 +114,8 @@ if {[repair_antennas]} {
 }
 
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_2_route_repaired.spef
+read_spef $::env(RESULTS_DIR)/5_2_route_repaired.spef
 puts "eco_route: after repair"
 report_worst_slack -max
 report_worst_slack -min
