@@ -26,26 +26,31 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
-# The clock tree keeps its flavours: swaps on one branch moved hold by up to 50 ps at FF on 807
-# endpoints (first try on variant p7).
-set clock_cells {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
+# The clock tree, the registers and the hold buffers keep their flavours. Swapped clock buffers
+# on one branch put hold at -50.7 ps at FF on 807 endpoints, and swapped registers, whose output
+# also feeds the next scan input directly, -29.9 ps at SS (first tries on variant p7).
+set kept {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
     continue
   }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && ![[$iterm getInst] isDoNotTouch]} {
-      lappend clock_cells [$iterm getInst]
+  set master [$inst getMaster]
+  set clock_driver 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      set clock_driver 1
     }
   }
-}
-foreach inst $clock_cells {
-  $inst setDoNotTouch 1
+  if {$clock_driver || [$master isSequential] || [string match HB* [$master getName]]} {
+    $inst setDoNotTouch 1
+    lappend kept $inst
+  }
 }
 
 # the flow clears SETUP_SLACK_MARGIN ahead of the routing stage
 repair_timing -setup -sequence vt_swap -setup_margin 20 -verbose
-foreach inst $clock_cells {
+foreach inst $kept {
   $inst setDoNotTouch 0
 }
 
