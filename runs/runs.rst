@@ -171,3 +171,11 @@ run is described in the record named in the first column.
      - 0 (that of full-pass-base, then incremental)
      - 33 router markers after five passes
      - 
+   * - eco-route-p8, flow/eco_route.tcl on the detailed route of full-pass-p7
+     - final database; signoff --only slack, electrical
+     - +19.3 (signoff, SS); met at TT and FF
+     - 0
+     - −6.9 (signoff, FF), 12 endpoints
+     - (that of full-pass-p7)
+     - (that of full-pass-p7)
+     - 
