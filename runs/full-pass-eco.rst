@@ -1,0 +1,63 @@
+Second make signoff: grid, repair margins and the routed ECO (variant base)
+===========================================================================
+
+``make signoff THREADS=12 SIGNOFF_RECORD=--record`` from a clean build at
+commit ``a3faf4e``. Against run full-pass-base (commit ``101fc4a``) the flow
+differs in four ways:
+
+- the M8 and M9 straps are 1.7 um wide at a 5.4 um pitch, where they were
+  1.6 um at 10.8 um, and the bump feed points sit on the new straps
+  (``signoff/power_sources.toml``, regenerated from this run's floorplan
+  database with no difference);
+- flow/post_grt.tcl repairs at global route (run full-pass-p7);
+- repair_design works to 20% slew and capacitance margins, and repair_timing
+  to a 20 ps setup margin;
+- flow/eco_route.tcl swaps threshold-voltage flavours on the routed database
+  (run eco-route-p8), and the router is allowed eight passes.
+
+Grid
+----
+
+On the routed database of run full-pass-base, its grid rebuilt with the new
+straps (``pdngen -ripup``, then the new flow/pdn.tcl) and everything else
+equal, ``analyze_power_grid`` with the feed points on the new straps and the
+instance powers of that run's sign-off gave 2.60% on VDD and 2.32% on VSS.
+The same analysis of the unchanged grid gave 3.78% and 4.73%, signoff's
+figures. The drop there was a bowl over the bank columns, 3 to 8 mV at the
+die's edges and 20 to 30 mV over the middle. Of the 159.7 mW that the drop
+analysis spreads, 128 mW is in the 20 banks (6.4 mW each: the Liberty power
+of the macro plus the 3 mW that the limits add to each instance), which the
+sparse M8 and M9 mesh carried sideways from the bumps. M8 and M9 carry no
+signals, and the tracks that the denser straps take from M7 (their vias)
+cost 0.1% of its global-route capacity.
+
+Flow
+----
+
+=================  ======  ==============================================
+Stage              Time    Notes
+=================  ======  ==============================================
+synthesis          1 min
+floorplan to
+detailed place     10 min
+clock tree         13 min
+global route       105 min  route 20 min, 0 overflow, 1,168,178 um; the
+                            hook 81 min
+=================  ======  ==============================================
+
+Global routing used 22.97% of the resources (21.33% in run full-pass-base)
+for 7.6% more wire, most of it on M5 (29.3% against 25.1%), and the setup
+slack before repair was −592.7 ps (−377.5 ps in full-pass-base). The hook
+then gave 29 clock-load buffers (6 in full-pass-p7), and repair_design with
+its margin took 18 minutes for 736 slew violations (1,429 buffers). Setup
+repair took 12 minutes, hold repair 48 (2,238 endpoints). After the hook, at
+global-route parasitics::
+
+   worst slack max -54.83   tns max -599.15   worst slack min +0.74
+
+Detailed route and sign-off
+---------------------------
+
+The detailed route was still running when this record was first committed;
+its passes so far left 30,856 and 5,116 markers (23 and 40 minutes at 12
+threads).

@@ -49,19 +49,25 @@ figure and cause:
   core_clk arrival against 30 ps (key `port_window`).
 
 The slack, clock slew and electrical misses come from the global-route stage,
-where this run repaired nothing. flow/post_grt.tcl, now the flow's
+where that run repaired nothing. flow/post_grt.tcl, now the flow's
 `POST_GLOBAL_ROUTE_TCL`, buffers the clock loads that the router made slow,
-then repairs slew, capacitance, setup and hold at global-route parasitics. On
-that run's global-route database it took setup from −377.5 to −8.9 ps and hold
-from −122.1 to +8.4 ps in five minutes (run full-pass-p7, flow estimates).
-That database, routed to GDS, was judged by signoff for slack, electrical,
-clocks and routing only (`--only`): setup −94.2 ps at SS on 170 endpoints and
-met at TT and FF, hold −1.2 ps on one SRAM write-data pin, slew over the limit
-on 72 pins at SS (the worst on clock gates' scan enable), clock slew 123.8 ps
-on 250 pins, core_clk port skew 47.5 ps at SS on one register against 41.65,
-and 7 shorts with 11 spacing markers from a router bounded at four passes. The
-rest of its sign-off has not been run. The IR drop needs a denser grid over the center
-channel, which takes the flow back to the floorplan.
+then repairs slew, capacitance, setup and hold at global-route parasitics
+(run full-pass-p7: setup −377.5 to −8.9 ps, hold −122.1 to +8.4 ps, flow
+estimates). That database, routed to GDS, still missed setup by 94.2 ps at SS
+on 170 endpoints by signoff, because the detailed route lengthened the
+crossbar's bank request nets. flow/eco_route.tcl, now the flow's
+`POST_DETAIL_ROUTE_TCL`, swaps threshold-voltage flavours on the routed
+database, off the clock tree, the registers and the hold buffers; a buffering
+ECO with a reroute was tried first and dropped, since the router then
+re-routed every net (run eco-route-p8). On the detailed route of full-pass-p7
+it gave, by signoff `--only slack,electrical`: setup met at every corner
+(+19.3 ps at SS), hold −6.9 ps at FF on 12 endpoints, slew over the limit on
+24 pins at SS (the scan enable of the merge's clock gates). The IR drop came
+from the 20 banks' current carried sideways by a sparse M8 and M9 mesh; with
+twice the strap density on both (they carry no signals), the routed
+database of full-pass-base, given the new grid, drops 2.60% on VDD and 2.32%
+on VSS in an `analyze_power_grid` run with the same feed points and instance
+powers (run full-pass-eco, section Grid).
 
 Outline at RTL freeze (run place-verdict-region, flow variant `p3`): the
 outline script counts 6,506 um2 of cells (every flop at the area of its scan
