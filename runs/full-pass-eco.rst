@@ -58,6 +58,12 @@ global-route parasitics::
 Detailed route and sign-off
 ---------------------------
 
-The detailed route was still running when this record was first committed;
-its passes so far left 30,856 and 5,116 markers (23 and 40 minutes at 12
-threads).
+The router took 133 minutes at 12 threads (peak about 37 GB); its passes left
+30,856, 5,116, 4,041, 180, 7, 5, 5 and 0 markers, so the bound of eight
+passes was used in full. The ECO hook then read, at the flow's extraction::
+
+   before:  worst slack max -70.33   tns max -774.45   worst slack min -11.32
+   after:   worst slack max -71.88   tns max -520.92   (nets around swaps estimated)
+
+with 321 cells swapped, 2 minutes in all. The worst setup paths of this
+route run through registers, which the swaps leave alone.
