@@ -1,14 +1,20 @@
 ECO on the routed database: flow/eco_route.tcl (variant p8)
 =============================================================
 
+The ECO was dropped from the flow (commit ``ca44eed``). The resizer's flavour
+swaps, which were meant to change no wire, left 1,426 nets of the variant's
+database without any wire: every sign-off figure below for versions 2 to 4
+timed those nets unrouted, and is not a result. The same hook stopped run
+full-pass-eco with "Design has unrouted nets". The buffering version is the
+only one whose failure was seen for what it is while it ran.
+
 Flow variant ``p8``: the detailed-route database of variant ``p7``
 (``5_2_route.odb`` of run full-pass-p7, before fill) copied unchanged.
 flow/eco_route.tcl was applied to it through the flow's ``run`` target with
 ``runs/eco-route-p8.tcl``, and fill, the final report and the final database
-followed (``do-5_3_fillcell do-5_route do-5_route.sdc do-finish``). The flow
-now sources the same file as ``POST_DETAIL_ROUTE_TCL``, so a clean ``make
-signoff`` repeats it at the end of its detailed-route stage. Four versions of
-the hook were tried, each from the same database.
+followed (``do-5_3_fillcell do-5_route do-5_route.sdc do-finish``). Four
+versions of the hook were tried, each from the same database; the file is in
+the history up to commit ``a3faf4e``.
 
 Cause
 -----
@@ -19,7 +25,7 @@ detailed route signoff found −94.2 ps at SS on 170 endpoints. The worst path
 crosses the centre channel through three ``BUFx16f`` wire buffers, and its
 routed wires add 66, 61 and 98 ps at slews of 199, 184 and 296 ps. The flow's
 own extraction (OpenRCX with the platform's rules) read the same −94.17 ps as
-signoff, so the hook times the extraction, written and read back as SPEF.
+signoff, so the hook timed the extraction, written and read back as SPEF.
 
 Versions
 --------
@@ -54,7 +60,7 @@ Versions
    inputs fed straight from swapped registers
    (``u_tracker.fwd_record[39]/QN`` to
    ``u_crossbar.g_column[0].column_write_data[99]/SI``).
-4. Registers and hold buffers kept as well (``a3faf4e``, the flow's version).
+4. Registers and hold buffers kept as well (``a3faf4e``).
    591 swaps, one size-up put back. Signoff (``--only slack,electrical``)::
 
       setup/func/SS   +0.019336 ns  payload_in_data[348] to u_payload.g_segment[5].stage1_data[28]/D
@@ -66,9 +72,11 @@ Versions
       slew            24 pins over 0.32 ns at SS, 3 at TT and FF; worst
                       u_merge.u_out_gate.u_cell/SE 0.423 ns
 
-Against variant ``p7`` (setup −94.2 ps on 170 endpoints, hold −1.2 ps on one,
-72 slew misses) setup is met and hold is a little worse. The slew misses are
-the scan enable of the merge's clock gates, which version 4 leaves alone.
+These figures looked like setup met against −94.2 ps in variant ``p7``, but
+a count of nets without wires on the database that version 4 wrote gave
+1,426 (none on the database before the hook), so they time unrouted nets.
+``signoff run --only slack,electrical`` does not look at routing, and the
+routing check was not run on this variant, which is how it went unseen.
 
 The hook's own report after the swaps times the nets around swapped cells on
 global-route estimates, and it is not a sign-off figure. Version 2 extracted

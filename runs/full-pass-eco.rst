@@ -2,8 +2,8 @@ Second make signoff: grid, repair margins and the routed ECO (variant base)
 ===========================================================================
 
 ``make signoff THREADS=12 SIGNOFF_RECORD=--record`` from a clean build at
-commit ``a3faf4e``. Against run full-pass-base (commit ``101fc4a``) the flow
-differs in four ways:
+commit ``a3faf4e``, through the detailed route. Against run full-pass-base
+(commit ``101fc4a``) the flow differs in these ways:
 
 - the M8 and M9 straps are 1.7 um wide at a 5.4 um pitch, where they were
   1.6 um at 10.8 um, and the bump feed points sit on the new straps
@@ -12,8 +12,10 @@ differs in four ways:
 - flow/post_grt.tcl repairs at global route (run full-pass-p7);
 - repair_design works to 20% slew and capacitance margins, and repair_timing
   to a 20 ps setup margin;
-- flow/eco_route.tcl swaps threshold-voltage flavours on the routed database
-  (run eco-route-p8), and the router is allowed eight passes.
+- the router is allowed eight passes;
+- flow/eco_route.tcl swapped threshold-voltage flavours on the routed
+  database (run eco-route-p8). It was dropped after this run (below), and
+  the run went on from the route as it stood before the hook.
 
 Grid
 ----
@@ -65,5 +67,11 @@ passes was used in full. The ECO hook then read, at the flow's extraction::
    before:  worst slack max -70.33   tns max -774.45   worst slack min -11.32
    after:   worst slack max -71.88   tns max -520.92   (nets around swaps estimated)
 
-with 321 cells swapped, 2 minutes in all. The worst setup paths of this
-route run through registers, which the swaps leave alone.
+with 321 cells swapped, 2 minutes in all. The stage then stopped: "Design
+has unrouted nets". The hook had written the route as it stood before the
+swaps (``5_2_route_unrepaired.odb``, every net with wires); a count on the
+hook's result in variant ``p8`` gave 1,426 nets without wires, so the swaps
+themselves removed them. The hook was dropped (commit ``ca44eed``), the
+database from before it was taken as ``5_2_route.odb``, which is what the
+flow now writes with no hook, and ``make signoff`` was started again at that
+commit; it went on from fill.

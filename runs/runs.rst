@@ -171,11 +171,11 @@ run is described in the record named in the first column.
      - 0 (that of full-pass-base, then incremental)
      - 33 router markers after five passes
      - 
-   * - eco-route-p8, flow/eco_route.tcl on the detailed route of full-pass-p7
-     - final database; signoff --only slack, electrical
-     - +19.3 (signoff, SS); met at TT and FF
-     - 0
-     - −6.9 (signoff, FF), 12 endpoints
+   * - eco-route-p8, flow/eco_route.tcl on the detailed route of full-pass-p7, dropped
+     - final database with 1,426 nets left unrouted by the swaps; signoff --only slack, electrical
+     - (+19.3 on unrouted nets, not a result)
+     - 
+     - (−6.9 on unrouted nets, not a result)
      - (that of full-pass-p7)
      - (that of full-pass-p7)
      - 

@@ -55,14 +55,10 @@ then repairs slew, capacitance, setup and hold at global-route parasitics
 (run full-pass-p7: setup −377.5 to −8.9 ps, hold −122.1 to +8.4 ps, flow
 estimates). That database, routed to GDS, still missed setup by 94.2 ps at SS
 on 170 endpoints by signoff, because the detailed route lengthened the
-crossbar's bank request nets. flow/eco_route.tcl, now the flow's
-`POST_DETAIL_ROUTE_TCL`, swaps threshold-voltage flavours on the routed
-database, off the clock tree, the registers and the hold buffers; a buffering
-ECO with a reroute was tried first and dropped, since the router then
-re-routed every net (run eco-route-p8). On the detailed route of full-pass-p7
-it gave, by signoff `--only slack,electrical`: setup met at every corner
-(+19.3 ps at SS), hold −6.9 ps at FF on 12 endpoints, slew over the limit on
-24 pins at SS (the scan enable of the merge's clock gates). The IR drop came
+crossbar's bank request nets. An ECO on the routed database was tried and
+dropped (run eco-route-p8): buffering with a reroute made the router redo
+every net, and the resizer's threshold-voltage swaps left 1,426 nets without
+wires, so the setup it seemed to meet was timed on unrouted nets. The IR drop came
 from the 20 banks' current carried sideways by a sparse M8 and M9 mesh; with
 twice the strap density on both (they carry no signals), the routed
 database of full-pass-base, given the new grid, drops 2.60% on VDD and 2.32%
