@@ -75,3 +75,45 @@ themselves removed them. The hook was dropped (commit ``ca44eed``), the
 database from before it was taken as ``5_2_route.odb``, which is what the
 flow now writes with no hook, and ``make signoff`` was started again at that
 commit; it went on from fill.
+
+Fill, the final report and the GDS took 6 minutes, ``signoff run`` 16
+(``--record``, runs/signoff.csv), the own checks 5.
+
+.. image:: final_eco.png
+
+Final database, colored as in run full-pass-base.
+
+Verdict SIGNOFF FAIL, from the pending rows of routing, lvs and ir, which
+this run no longer needed and which are gone now. Passed: lock, size,
+placement, structure, design, bench, grid, equiv, crossings, coverage,
+macros, parasitics, corners, power, gatesim, mutants (28 of 30, 18 of 20),
+drc, lvs, routing, ir, exceptions, constrained, sdc, rtl and goals. Open::
+
+   setup/func/SS  -0.070333 ns  u_classifier.read_pointer[1]/QN to
+                  u_classifier.head_entry[34]/D; 27 of 26762 endpoints, 0.436 ns in all
+   setup TT, FF   +59.8, +110.5 ps; setup in shift met
+   hold/func/FF   -0.005489 ns  u_crossbar.g_column[4].column_write_data[46]/QN to
+                  u_crossbar.u_bank[19].u_ram.u_macro/wd_in[46]; 32 endpoints; both modes
+   slew/SS        6 pins over 0.32 ns, worst _44242_/A 0.357 ns
+   clock slew     110.5 ps at TT on 217 of 11,939 clock pins (limit 60)
+   port skew      core_clk 75.6 ps at SS on 11 registers, 54.7 at TT, 41.9 at FF
+                  (limit 41.65), the worst u_intake.port_descriptor[81], early
+   ir             VDD 2.49%, VSS 2.50% (limit 3%)
+   wire           1,038,078 um; power 161.7 mW
+
+Own checks: scan shift of the final netlist (16 chains, 11,939 flops, 820
+shift cycles), four-state run, layout report (51.6%, 53,658 cells, SLVT 8.3%,
+pins on their sides, signals on M2 to M7, two payload stages on all 1,088
+bits) and bank latency (6 cycles on every bank, worst stage +4.0 ps at SS on
+bank 14) pass. The own clock report fails: SRAM clock lead at FF under 25 ps
+on 18 of 20 banks (worst −23.3 ps, 29.3 ps at least in full-pass-base),
+payload row skew 11.1 ps at FF (6.9 before), and the descriptor port
+registers 41.9 ps early at FF and 75.6 ps at SS (port window 30 ps). The
+repair at global route gave 8 of the SRAM clock root's 9 loads a buffer of
+their own, which delays those banks' clocks.
+
+Next: keep the clock split off the SRAM and port-register branches, and
+find what lengthened this run's global route against full-pass-base; repair
+on the routed database needs a way to keep the wires of swapped cells, or a
+stage that routes again at acceptable cost.
+

@@ -179,3 +179,11 @@ run is described in the record named in the first column.
      - (that of full-pass-p7)
      - (that of full-pass-p7)
      - 
+   * - full-pass-eco, make signoff from a clean build (commits a3faf4e and ca44eed)
+     - GDS and full sign-off (FAIL: stale pending rows; open slack, clocks, electrical)
+     - −70.3 (signoff, SS), 27 endpoints
+     - −436 (signoff, SS)
+     - −5.5 (signoff, FF), 32 endpoints
+     - 0 at global route (20 min), 22.97% used
+     - 0 router markers after eight passes; drc, lvs pass
+     - 36,846 (8,756 cells and 28,090 macros)
