@@ -37,9 +37,9 @@ routing (no router marker after eight passes), ir (2.49% on VDD and 2.50% on
 VSS against 3%), exceptions, constrained, sdc, rtl and goals. What the design
 misses, each row in signoff/pending with its figure:
 
-- slack: setup −70.3 ps at SS on 27 endpoints into the verdict queue's head
-  registers, met at TT and FF; hold −5.5 ps at FF on 32 endpoints into SRAM
-  write data (both modes);
+- slack: setup −70.3 ps at SS on 27 endpoints, the worst into the verdict
+  queue's head registers, met at TT and FF; hold −5.5 ps at FF on 32
+  endpoints, the worst into SRAM write data (both modes);
 - clocks: clock slew up to 110.5 ps at TT on 217 of 11,939 clock pins
   (limit 60 ps); core_clk port skew 75.6 ps at SS on 11 port registers
   (limit 41.65 ps), 41.9 ps at FF;
