@@ -106,17 +106,20 @@ export TREE_PAYLOAD_BITS ?= 0
 export SKIP_INCREMENTAL_REPAIR ?= 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_grt.tcl
 export POST_GRT_HOLD ?= 1
+# hold buffers beside SRAM inputs under 20 ps of hold at global route (flow/post_grt.tcl)
+export POST_GRT_SRAM_HOLD ?= 0
 # setup margin of the repair at global route (flow/post_grt.tcl)
 export GRT_SETUP_SLACK_MARGIN ?= 50
 # The detailed router is bounded so that a route that does not converge ends within a session.
 # In run full-pass-base its passes left 28,984, 5,006, 3,551, 175 and 8 markers, the last in 3
 # minutes, so the bound was what left the 8: four more passes are allowed now.
 export DETAILED_ROUTE_END_ITERATION ?= 8
-# ECO on the routed database before fill (ECO_BEFORE_FILL = 1). It is off until it has routed
-# the slice: on run full-pass-eco's database an earlier version counted 811,856 markers in its
-# first pass (run eco-incremental), which came from extracting in the session of the route. It
-# now extracts in a session of its own and routed the flow's example design clean (run
-# eco-in-session).
+# ECO on the routed database before fill (ECO_BEFORE_FILL = 1, flow/eco.tcl): slew, setup and
+# hold, then a detailed route of the changed nets. It is off. On run full-pass-eco's database an
+# earlier version counted 811,856 markers in its first pass (run eco-incremental), which came
+# from extracting in the session of the route; it now extracts in a session of its own (run
+# eco-in-session). On run signoff-r1's database (run eco-r1) every pass of the router took as
+# long as a pass of the full route, 28 minutes, and left about 3,000 markers.
 export ECO_BEFORE_FILL ?= 0
 export PRE_FILLCELL_TCL = $(if $(filter 1,$(ECO_BEFORE_FILL)),$(FLOW_SCRIPTS)/eco.tcl)
 

@@ -122,11 +122,12 @@ proc eco_size_slew_drivers {limit} {
     if {![regexp {^(\S+)\s.*VIOLATED} $line -> pin]} {
       continue
     }
-    set iterm [$block findITerm [string map {\\ ""} $pin]]
-    if {$iterm eq "NULL"} {
+    set sta_pin [get_pins -quiet $pin]
+    if {[llength $sta_pin] != 1} {
       puts "eco: $pin is a port, left as it is"
       continue
     }
+    set iterm [sta::sta_to_db_pin $sta_pin]
     foreach other [[$iterm getNet] getITerms] {
       if {[$other isOutputSignal]} {
         set inst [$other getInst]
@@ -145,7 +146,33 @@ proc eco_size_slew_drivers {limit} {
     set name [$inst getName]
     set master [[$inst getMaster] getName]
     if {[[$inst getMaster] isSequential]} {
-      puts "eco: $name ($master) drives a pin over the slew limit, registers keep their cells"
+      # Registers keep their cells. The pins over the limit get a buffer of their own next to
+      # the register, which then drives only that buffer and its near loads.
+      set far {}
+      foreach output [$inst getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+          continue
+        }
+        foreach other [[$output getNet] getITerms] {
+          if {[$other isInputSignal]} {
+            set pin "[[$other getInst] getName]/[[$other getMTerm] getName]"
+            if {[get_property [get_pins $pin] slew_max] > $limit} {
+              lappend far [get_pins $pin]
+            }
+          }
+        }
+      }
+      if {[llength $far] == 0} {
+        continue
+      }
+      set block [ord::get_db_block]
+      lassign [$inst getLocation] x y
+      incr ::eco_slew_buffers
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $far \
+        -location [list [$block dbuToMicrons $x] [$block dbuToMicrons $y]] \
+        -buffer_name eco_slew_$::eco_slew_buffers -net_name eco_slew_net_$::eco_slew_buffers
+      puts "eco: $name ($master) drives [llength $far] pins over the slew limit, buffered"
+      incr sized
       continue
     }
     if {![regexp {^([A-Z0-9]+?)x([0-9p]+)f?_ASAP7_75t_(R|L|SL)$} $master -> family drive flavour]} {
@@ -230,6 +257,7 @@ set pins_before [eco_net_pins $block]
 global_route -start_incremental
 
 # slew
+set ::eco_slew_buffers 0
 set slew_limit [expr {0.9 * 320}]
 set sized [eco_size_slew_drivers $slew_limit]
 puts "eco: $sized drivers sized for slew"
@@ -262,13 +290,17 @@ foreach inst [$block getInsts] {
     lappend kept $inst
   }
 }
-repair_timing -setup -sequence "vt_swap,sizeup,swap" -setup_margin 10 -verbose
+# Buffering and buffer removal are allowed too: the stage-1 gate enables from payload_in_valid
+# (run signoff-r1) miss on wire, which no sizing mends, and their path from the port has two
+# BUFx12f side by side (run eco-r1).
+repair_timing -setup -sequence "unbuffer,vt_swap,sizeup,swap,buffer,split" -setup_margin 10 -verbose
 foreach inst $kept {
   $inst setDoNotTouch 0
 }
 
 # hold
-repair_timing -hold -hold_margin 5 -verbose
+# Run signoff-r1 missed hold at FF by 6.3 ps into SRAM write data.
+repair_timing -hold -hold_margin 8 -verbose
 
 # legalize new and resized cells only
 set locked {}

@@ -9,6 +9,38 @@
 # channel. Run full-pass-eco then gave 29 clock loads a buffer of their own here, one of them the
 # SRAM clock root's, which made the banks' clocks late, so the clock is no longer touched here.
 
+# Clock cells stay where the tree step put them: each legalization here locks them. In variant
+# r2c the legalization after new buffers beside the SRAM pins moved a clock relay, whose delay
+# went from 30 to 71 ps, and hold fell to -31.8 ps (run grt-r2c).
+proc post_grt_clock_cells {} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+        lappend cells $inst
+        break
+      }
+    }
+  }
+  return $cells
+}
+
+proc post_grt_legalize {} {
+  set locked [post_grt_clock_cells]
+  foreach inst $locked {
+    $inst setPlacementStatus LOCKED
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  puts "post_grt: legalized with [llength $locked] clock cells locked"
+}
+
 puts "post_grt: repair of slew, capacitance and setup at global-route parasitics"
 estimate_parasitics -global_routing
 report_worst_slack -max
@@ -18,7 +50,7 @@ report_checks -path_delay max -fields {slew cap fanout} -digits 1
 
 repair_design_helper
 global_route -start_incremental
-detailed_placement
+post_grt_legalize
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_grt_design.rpt
 
 estimate_parasitics -global_routing
@@ -30,7 +62,7 @@ set ::env(SETUP_SLACK_MARGIN) $::env(GRT_SETUP_SLACK_MARGIN)
 repair_timing_helper -setup
 set ::env(SETUP_SLACK_MARGIN) $tree_margin
 global_route -start_incremental
-detailed_placement
+post_grt_legalize
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_grt_timing.rpt
 
 # Setup repair lengthens a few nets again: the design rules once more.
@@ -71,7 +103,46 @@ for {set round 0} {$round < 4} {incr round} {
   }
 }
 puts "post_grt: $scan_hold_buffers hold buffers on scan inputs"
-detailed_placement
+
+# SRAM inputs (POST_GRT_SRAM_HOLD)
+# The SRAM clock of the east half lost 8 to 16 ps of lead between global route and the final
+# database, and column 4's write data into banks 16 and 18 then missed hold by up to 6.3 ps at FF
+# on 121 pins, after meeting it here with the 10 ps margin of the repair (run signoff-r1). Each
+# SRAM input under sram_hold_goal at either corner gets a buffer beside its pin, one a round,
+# while its setup slack leaves room for one.
+if {[info exists ::env(POST_GRT_SRAM_HOLD)] && $::env(POST_GRT_SRAM_HOLD)} {
+  set sram_hold_goal 20.0
+  set sram_setup_room 60.0
+  set sram_inputs [get_pins -of_objects [get_cells -hierarchical *u_ram.u_macro] -filter "direction == input"]
+  set sram_hold_buffers 0
+  for {set round 0} {$round < 2} {incr round} {
+    estimate_parasitics -global_routing
+    set short {}
+    foreach pin $sram_inputs {
+      if {[get_property $pin is_clock]} {
+        continue
+      }
+      set hold [get_property $pin slack_min]
+      set setup [get_property $pin slack_max]
+      if {$hold ne "" && $setup ne "" && $hold < $sram_hold_goal && $setup > $sram_setup_room} {
+        lappend short $pin
+      }
+    }
+    if {[llength $short] == 0} {
+      break
+    }
+    foreach pin $short {
+      incr sram_hold_buffers
+      set iterm [sta::sta_to_db_pin $pin]
+      lassign [$iterm getAvgXY] -> x y
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name sram_hold_$sram_hold_buffers -net_name sram_hold_net_$sram_hold_buffers
+    }
+  }
+  puts "post_grt: $sram_hold_buffers hold buffers on SRAM inputs"
+}
+post_grt_legalize
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_grt_final.rpt
 
 estimate_parasitics -global_routing

@@ -355,3 +355,11 @@ run is described in the record named in the first column.
      - 0
      - 
      - 
+   * - eco-r1, ECO stage on run signoff-r1's routed database (stopped in the router's third pass)
+     - detailed route of the ECO, two passes
+     - −19.15 before the ECO and after its repair (ECO's extraction, SS)
+     - −55.1 before the ECO
+     - −6.32 before the ECO (FF); +8.05 after 253 hold buffers, estimated
+     - 
+     - 3,238 and 2,674 markers after the ECO's first two passes, 28 minutes each
+     - 
