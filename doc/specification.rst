@@ -891,7 +891,8 @@ These skew targets apply:
 ``ring_clk`` has its own small tree in the west region.
 
 The tree is final when the tree step ends, and nothing later adds or moves a
-clock buffer. The step estimates clock wires at M5's resistance, and global
+clock buffer: each legalization of the repair at global route locks the clock
+cells (since run grt-r2c, where a moved clock relay cost 40 ps of hold). The step estimates clock wires at M5's resistance, and global
 routing keeps clock nets on M4 to M7. After the tree builder, the tree script
 does the following, in order:
 
