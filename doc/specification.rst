@@ -920,7 +920,9 @@ does the following, in order:
    offsets at FF and at SS. Clock gates are not port registers here, although a port
    drives their enable.
 #. With ``TREE_PAYLOAD_GATES`` set, each payload gate becomes an ICGx5 that
-   drives its row's 64 registers through one buffer at the row's centre, and
+   drives its row's 64 registers through one buffer at the row's centre (that
+   buffer's net takes the default routing rule, not the tree builder's double
+   spacing, which the router could not meet beside 64 register pins), and
    both gates of a segment get the same pads, which bring the rows back to
    their mean arrival at FF. This
    keeps the stage-1 gates about 73 ps at SS ahead of their registers, where

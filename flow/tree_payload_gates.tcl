@@ -94,6 +94,10 @@ foreach segment [lsort -integer -unique [lmap key [dict keys $row_registers] {li
       $iterm disconnect
       $iterm connect $net
     }
+    # The net now reaches the row's registers, so it takes the default rule: with the tree
+    # builder's double spacing the router of variant r2b stopped at 15 markers, most of them M2
+    # spacing between this net and the row's registers (run route-r2d).
+    $net setNonDefaultRule NULL
     set outputs {}
     foreach inst $buffers {
       foreach iterm [$inst getITerms] {
