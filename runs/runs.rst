@@ -363,3 +363,11 @@ run is described in the record named in the first column.
      - 
      - 3,238 and 2,674 markers after the ECO's first two passes, 28 minutes each
      - 
+   * - grt-r2d, r2b's tree, clock cells locked in each legalization at global route, BUFx2 on SRAM inputs under 20 ps of hold
+     - global route
+     - +22.1 (signoff constraints, SS)
+     - 0
+     - +1.6 (signoff constraints, FF), +11.6 at SS
+     - 0
+     - 
+     - 
