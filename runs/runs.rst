@@ -371,3 +371,11 @@ run is described in the record named in the first column.
      - 0
      - 
      - 
+   * - route-r2d, grt-r2d's database with the payload row nets on the default rule, routed and signed off (no make signoff)
+     - GDS and full sign-off (FAIL: slack, electrical, record; own port window)
+     - +11.6 (signoff, SS)
+     - 0
+     - −6.9 (signoff, FF), 18 endpoints; met at SS and TT
+     - 0 at global route
+     - 0 router markers after seven passes; drc, lvs pass
+     - 36,351 (8,261 cells and 28,090 macros)
