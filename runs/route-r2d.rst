@@ -24,9 +24,9 @@ Then ORFS ``finish`` at 12 threads (detailed route, fill, final report,
 ``ECO_BEFORE_FILL=0``), ``signoff run signoff/srt_slice.toml -D variant=r2d
 -j 12`` with signoff/pending emptied, and ``make signoff-own`` on the final
 database with signoff's SPEF of each corner. The stages before the tree step
-are those of variant r2b (previous session); the tree step took 13 min 41 s,
-global route 37 min 20 s (3 threads), detailed route 99 min, the final report
-5 min 12 s, signoff 13 min and the own checks 4 min.
+are those of variant r2b, built earlier (its tree step took 13 min 41 s);
+here global route took 37 min 20 s at 3 threads, detailed route 99 min, the
+final report 5 min 12 s, signoff 13 min and the own checks 4 min.
 
 The tool's lines
 ----------------
@@ -90,12 +90,15 @@ coverage and mutants pass as in run signoff-r1. The record check fails
 because runs/signoff.csv holds run signoff-r1's figures: this run was not
 made with ``--record``.
 
+.. image:: final_r2d.png
+
 Diagnosis
 ---------
 
 - Setup. The stage-1 gate enables from ``payload_in_valid``, the only setup
-  miss of run signoff-r1, now meet it (+113.8 ps at TT is their worst path;
-  the worst at SS is the merge's ``flags[12]`` at +11.6 ps).
+  miss of run signoff-r1, now meet it: a stage-1 gate enable is the worst setup
+  path at TT (+113.8 ps) and FF, and the worst at SS is the merge's
+  ``flags[12]`` at +11.6 ps.
 - Hold. The SRAM write data, 121 of signoff-r1's 123 misses, meet hold. The
   18 misses are inputs: the report's worst paths run from ``payload_in_data``
   to the stage-1 registers of segments 11, 14 and 15 (−6.9 ps), and one from
