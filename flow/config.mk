@@ -88,11 +88,12 @@ export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
-# The tree script's payload gates and payload bits steps (runs tree-r3 and tree-r2) are judged
-# at global route only. They are off in release 1.0, whose flow they would change, until a
-# routed sign-off has taken them.
-export TREE_PAYLOAD_GATES ?= 0
-export TREE_PAYLOAD_BITS ?= 0
+# The tree script's payload gates and payload bits steps (runs tree-r3 and tree-r2). Release 1.0
+# (run signoff-r1) was built without them and missed setup at SS on the stage-1 gate enables
+# from payload_in_valid (-21.1 ps) and the payload row skew at FF (10.0 ps). With both, run
+# route-r2d met setup at every corner and held the row skew to 5.0 ps at FF.
+export TREE_PAYLOAD_GATES ?= 1
+export TREE_PAYLOAD_BITS ?= 1
 
 # routing
 # Global routing of variant p3 needed 30 rounds, an NDR dropped from a payload clock net and 30
@@ -106,8 +107,9 @@ export TREE_PAYLOAD_BITS ?= 0
 export SKIP_INCREMENTAL_REPAIR ?= 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_grt.tcl
 export POST_GRT_HOLD ?= 1
-# hold buffers beside SRAM inputs under 20 ps of hold at global route (flow/post_grt.tcl)
-export POST_GRT_SRAM_HOLD ?= 0
+# hold buffers beside SRAM inputs under 20 ps of hold at global route (flow/post_grt.tcl): run
+# signoff-r1 missed hold at FF on 121 SRAM write data pins, run route-r2d on none
+export POST_GRT_SRAM_HOLD ?= 1
 # setup margin of the repair at global route (flow/post_grt.tcl)
 export GRT_SETUP_SLACK_MARGIN ?= 50
 # The detailed router is bounded so that a route that does not converge ends within a session.

@@ -31,7 +31,7 @@ request to remove that pending row, since every clock item passed. The own
 clock report failed on the payload row skew. `signoff run --release` was
 therefore not run.
 
-Open items, each a row of signoff/pending, all from run signoff-r1:
+Open items of release 1.0, all from run signoff-r1:
 
 | Item | Figure | Cause |
 |---|---|---|
@@ -45,20 +45,57 @@ signoff-r1 and pass their checks (section Hand-off views below). The SPEF of
 each corner is signoff's own extraction, and the netlists are written from the
 database that signoff timed.
 
-The flow of this commit is that of `eab3f50` unless a setting turns on one of
-the changes made since, which have been judged at global route but not
-signed off. Two tree steps aimed at the two largest misses are off by
-default: per-register pads on payload bit pairs (`TREE_PAYLOAD_BITS=1`, run
-tree-r2) and payload gates that drive their rows through one buffer
-(`TREE_PAYLOAD_GATES=1`, run tree-r3). With both on, the database after global
-route gave the stage-1 enables +21.3 ps at SS with signoff's constraints
-(−5.9 ps for the release flow) and a row skew of 6.3 ps at FF (11.9 ps), with
-1,567 hold buffers at global route against 43.
+## After release 1.0
+
+The flow of this commit is no longer that of release 1.0, and no `make
+signoff` from a clean checkout has run with it yet. Its changes were judged at
+the tree step and at global route, and one detailed route with them was signed
+off (run route-r2d, not a `make signoff`):
+
+- Tree step: payload gates (`TREE_PAYLOAD_GATES=1`, run tree-r3) and payload
+  bits (`TREE_PAYLOAD_BITS=1`, run tree-r2) are on by default. The row net
+  under each payload gate takes the default routing rule; with the tree
+  builder's double spacing the router of variant r2b stopped at 15 markers
+  beside the row registers.
+- Global route: each legalization of the repair locks the clock cells, and
+  SRAM inputs under 20 ps of hold get a buffer (`POST_GRT_SRAM_HOLD=1`). On
+  r2b's tree that took the hold buffers from 1,567 to 515 and setup at SS from
+  +6.0 to +22.1 ps (run grt-r2d).
+- The ECO before fill stays off (`ECO_BEFORE_FILL=0`). On run signoff-r1's
+  routed database (run eco-r1) each pass of its detailed route took 28
+  minutes, as long as a pass of the full route, and the first two left 3,238
+  and 2,674 markers; the run was stopped there.
+
+Run route-r2d took variant r2b's tree (built with both tree steps), global
+route as in run grt-r2d, and the row nets' rule taken off by a script before
+detailed routing (the tree step does that itself now; on r2b's placement its
+report matched r2b's line for line). Detailed routing took 99 minutes to 0
+markers. Signoff gave **SIGNOFF FAIL** with these misses, which are now the
+rows of signoff/pending:
+
+| Item | Figure (run route-r2d) | Signoff-r1 | Cause |
+|---|---|---|---|
+| setup (`slack`) | met: +11.6 ps at SS, +113.8 ps at TT, +160.4 ps at FF | −21.1 ps at SS | closed by the payload gates step |
+| hold (`slack`) | −6.9 ps at FF on 18 endpoints; met at SS and TT | −6.3 ps at FF on 123 | the SRAM write data now meet hold; the misses are inputs from `payload_in_data` to stage-1 registers (and one ring input), which had +1.6 ps at global route |
+| slew (`electrical`) | 22 pins over 0.32 ns at SS, worst 0.3515 ns | 2 pins | most are C1 inputs of one group of cells; not read net by net |
+| payload_out window (own clock report) | −30.9 to +27.6 ps at SS, 0.9 ps over 30 ps | within 22.8 ps | wider spread of the payload rows at SS |
+| payload row skew (own clock report) | 5.0 ps at FF, passes | 10.0 ps, failed | closed by the payload bits step |
+
+Every other check of signoff and every other own check passed on run
+route-r2d: clocks (clock slew 55.5 ps at TT, core_clk port skew 30.9 ps at
+SS), drc, lvs, routing, IR drop, power (157.6 mW), equivalence, gate-level
+simulation, crossings, bench, coverage, mutants, scan shift through all 16
+chains, the four-state run, the layout report (50.9%, SLVT 5.8%) and bank
+latency (6 cycles, worst stage +87.8 ps at SS). Signoff's record check failed
+there only because runs/signoff.csv holds signoff-r1's figures.
+
+![final layout of run route-r2d](runs/final_r2d.png)
 
 ## Targets
 
 Every figure below comes from run signoff-r1, `make signoff` on commit
-`eab3f50` (sign-off on the final database with extracted parasitics, the own
+`eab3f50`, the last `make signoff` (run route-r2d's figures for the flow of
+this commit are in section After release 1.0) (sign-off on the final database with extracted parasitics, the own
 checks with signoff's SPEF of each corner); bench, coverage and mutant figures
 come from the same run. Paths through the SRAM rest on its typical-only timing
 view, and the bank power on its typical-only power, so those figures are
@@ -98,14 +135,19 @@ layers, IR drop, clock slew, port skew and port windows, SRAM clock lead, DRC,
 LVS and routing, logic equivalence and crossings, the four-state simulation,
 coverage and mutants.
 
-Open: setup at SS on the stage-1 payload gate enables, hold at FF into the
-SRAM write data of banks 16 and 18, slew on two pins at SS, and the payload
-row skew on one segment (the table in section Release 1.0 gives their causes).
+Open in release 1.0: setup at SS on the stage-1 payload gate enables, hold at
+FF into the SRAM write data of banks 16 and 18, slew on two pins at SS, and the
+payload row skew on one segment (the table in section Release 1.0 gives their
+causes). With the flow of this commit, run route-r2d closed the setup, the
+SRAM hold and the row skew, and left hold at FF on 18 input endpoints, slew on
+22 pins at SS and the payload_out window at SS open (section After release
+1.0); that is a routed variant, not a `make signoff`, so nothing here is
+signed off.
 Signoff's lock check was not applicable in the clean clone, which lies outside
-the project tree; CI runs it on every landing. No ECO stage ran on the routed
-database: the revised ECO script (flow/eco.tcl, `ECO_BEFORE_FILL=1`) routes
-the flow's example design clean with its wires kept (run eco-in-session) but
-has not run on the slice.
+the project tree; CI runs it on every landing. The ECO stage on the routed
+database (flow/eco.tcl, `ECO_BEFORE_FILL=1`) ran on the slice once, on run
+signoff-r1's database (run eco-r1), and was stopped after two passes of its
+detailed route (28 minutes each, 2,674 markers left); it is off.
 
 Earlier full sign-offs: run signoff-i5 (commit `3a1d8d7`) missed setup by
 34.7 ps, hold by 30.9 ps and clock slew on 41 pins; run full-pass-eco missed
