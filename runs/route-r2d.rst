@@ -106,10 +106,16 @@ Diagnosis
   payload inputs had +1.6 ps with signoff's constraints (run grt-r2d), the
   thinnest margin in the design, and routing took about 8 ps of it. Only the
   worst paths of the report were read.
-- Slew. 22 pins at SS, against 2. Most are the C1 inputs of one group of
-  cells (``_31113_`` to ``_31183_``), the rest single nets
-  (``_50900_/B``, ``_50591_/C2``, ``place10539/A``, the scan output of
-  ``u_merge.out_record[127]``); the nets were not read.
+- Slew. 22 pins at SS, against 2, on three nets (read with signoff's SS
+  parasitics on the final database): ``net10932``, a BUFx5 (``place10949``)
+  driving 62 loads, most of the pins (C1 of ``_31113_`` to ``_31183_``, up
+  to 0.329 ns); ``_02176_``, driven by the register
+  ``u_merge.out_record[127]`` itself (SDFHx1) to four loads, one of them the
+  next register's scan input (``_50900_/B`` 0.3515 ns, ``_50591_/C2``,
+  ``place10539/A``, ``u_merge.out_record[126]``'s scan input); and
+  ``_05355_``, driven by ``u_merge.out_record[126]`` (``_30579_/A``). A
+  register's own output is left alone by the repair's sizing, and the
+  62-load net met the repair's margin at global route.
 - Port window. The payload_out registers lie from −30.9 to +27.6 ps around
   the mean arrival at SS, 0.9 ps over the window. At global route the spread
   was −23.0 to +25.1 ps; the payload gates step keeps the rows 37 ps after

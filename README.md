@@ -77,7 +77,7 @@ rows of signoff/pending:
 |---|---|---|---|
 | setup (`slack`) | met: +11.6 ps at SS, +113.8 ps at TT, +160.4 ps at FF | −21.1 ps at SS | closed by the payload gates step |
 | hold (`slack`) | −6.9 ps at FF on 18 endpoints; met at SS and TT | −6.3 ps at FF on 123 | the SRAM write data now meet hold; the misses are inputs from `payload_in_data` to stage-1 registers (and one ring input), which had +1.6 ps at global route |
-| slew (`electrical`) | 22 pins over 0.32 ns at SS, worst 0.3515 ns | 2 pins | most are C1 inputs of one group of cells; not read net by net |
+| slew (`electrical`) | 22 pins over 0.32 ns at SS, worst 0.3515 ns | 2 pins | three nets: a BUFx5 driving 62 loads, and the outputs of two merge registers (SDFHx1) that drive a far scan input |
 | payload_out window (own clock report) | −30.9 to +27.6 ps at SS, 0.9 ps over 30 ps | within 22.8 ps | wider spread of the payload rows at SS |
 | payload row skew (own clock report) | 5.0 ps at FF, passes | 10.0 ps, failed | closed by the payload bits step |
 
