@@ -142,6 +142,42 @@ if {[info exists ::env(POST_GRT_SRAM_HOLD)] && $::env(POST_GRT_SRAM_HOLD)} {
   }
   puts "post_grt: $sram_hold_buffers hold buffers on SRAM inputs"
 }
+
+# port inputs (POST_GRT_INPUT_HOLD)
+# After the SRAM step, run route-r2d missed hold at FF by up to 6.9 ps on 18 endpoints, the
+# worst from payload_in_data to stage-1 payload registers and one from the ring input, which
+# had +1.6 ps here with signoff's constraints: routing took about 8 ps. Each register input
+# that a data port of the descriptor, payload or ring interface reaches, under input_hold_goal
+# at either corner and with setup room for one buffer, gets a buffer beside its pin.
+if {[info exists ::env(POST_GRT_INPUT_HOLD)] && $::env(POST_GRT_INPUT_HOLD)} {
+  set input_hold_goal 20.0
+  set input_setup_room 60.0
+  set input_ports [get_ports {desc_* payload_in_* ring_in_* verd_ready}]
+  set input_hold_buffers 0
+  for {set round 0} {$round < 2} {incr round} {
+    estimate_parasitics -global_routing
+    set short {}
+    foreach pin [get_fanout -from $input_ports -endpoints_only -flat] {
+      set hold [get_property $pin slack_min]
+      set setup [get_property $pin slack_max]
+      if {$hold ne "" && $setup ne "" && $hold < $input_hold_goal && $setup > $input_setup_room} {
+        lappend short $pin
+      }
+    }
+    if {[llength $short] == 0} {
+      break
+    }
+    foreach pin $short {
+      incr input_hold_buffers
+      set iterm [sta::sta_to_db_pin $pin]
+      lassign [$iterm getAvgXY] -> x y
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name input_hold_$input_hold_buffers -net_name input_hold_net_$input_hold_buffers
+    }
+  }
+  puts "post_grt: $input_hold_buffers hold buffers on port inputs"
+}
 post_grt_legalize
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_grt_final.rpt
 

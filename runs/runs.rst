@@ -379,3 +379,11 @@ run is described in the record named in the first column.
      - 0 at global route
      - 0 router markers after seven passes; drc, lvs pass
      - 36,351 (8,261 cells and 28,090 macros)
+   * - grt-r2f, the flow's tree step (row nets on the default rule), SRAM and port input hold steps at global route
+     - global route
+     - −8.4 (signoff constraints, SS; one payload input behind a new hold buffer)
+     - −8.4
+     - +7.0 (signoff constraints, FF), +19.2 at SS
+     - 0
+     - 
+     - 

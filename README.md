@@ -61,6 +61,9 @@ off (run route-r2d, not a `make signoff`):
   SRAM inputs under 20 ps of hold get a buffer (`POST_GRT_SRAM_HOLD=1`). On
   r2b's tree that took the hold buffers from 1,567 to 515 and setup at SS from
   +6.0 to +22.1 ps (run grt-r2d).
+- A hold step on the data ports' register inputs at global route
+  (`POST_GRT_INPUT_HOLD`, off) took hold at FF from +1.6 to +7.0 ps but one
+  payload input's setup at SS from +22.1 to −8.4 ps (run grt-r2f).
 - The ECO before fill stays off (`ECO_BEFORE_FILL=0`). On run signoff-r1's
   routed database (run eco-r1) each pass of its detailed route took 28
   minutes, as long as a pass of the full route, and the first two left 3,238
