@@ -934,7 +934,8 @@ does the following, in order:
    register's own clock pin.
 #. Scan chains are reordered by leaf, and hold is repaired.
 
-The two settings are off in release 1.0, whose sign-off ran without them.
+Both settings are on in the flow since run route-r2d; release 1.0 (run
+signoff-r1) was built with both off.
 
 Power grid
 ----------

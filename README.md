@@ -225,10 +225,10 @@ lock,design,bench,coverage,mutants`, builds the flow through placement with
 its checks (unconstrained endpoints, constraints that match nothing, macro
 legality, supply connections, floorplan and scan targets), simulates a shift
 through every scan chain, and runs `signoff run --early` on the placed
-database. `.ci/run` installs what it needs and calls it. CI's last landing
-(commit `0401226`) took 19 min 54 s at 8 threads. On this machine `make ci
-THREADS=3` took 29 min 17 s on a clean clone of commit `f5218e8`, beside a
-detailed route at 12 threads.
+database. `.ci/run` installs what it needs and calls it. On this machine `make ci
+THREADS=8` took 21 min 44 s on a clean clone of commit `14ecd7a`, beside a
+global route at 4 threads, and `make ci THREADS=3` took 28 min 31 s on commit
+`f5888cb`, beside a detailed route at 12 threads.
 
 Other targets:
 
