@@ -110,8 +110,9 @@ export POST_GRT_HOLD ?= 1
 # hold buffers beside SRAM inputs under 20 ps of hold at global route (flow/post_grt.tcl): run
 # signoff-r1 missed hold at FF on 121 SRAM write data pins, run route-r2d on none
 export POST_GRT_SRAM_HOLD ?= 1
-# hold buffers beside register inputs of the data ports under 20 ps of hold at global route
-export POST_GRT_INPUT_HOLD ?= 0
+# delay cells beside register inputs of the data ports under 20 ps of hold at global route, ahead
+# of the hold repair (flow/post_grt.tcl); run route-r2d missed hold at FF on 18 such inputs
+export POST_GRT_INPUT_HOLD ?= 1
 # setup margin of the repair at global route (flow/post_grt.tcl)
 export GRT_SETUP_SLACK_MARGIN ?= 50
 # The detailed router is bounded so that a route that does not converge ends within a session.

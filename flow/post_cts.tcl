@@ -444,28 +444,40 @@ proc sram_leads {} {
   return $leads
 }
 
-# The tap is the latest node on the way to the first x1 register that still clocks every macro
-# in time. Pads in front of each root then close most of the gap for its half.
-set x1_pin [lindex [dict get $bank_registers 0] 0]
-set tap_nets {}
-set net [[[sta::sta_to_db_inst [get_cells -of_objects $x1_pin]] findITerm CLK] getNet]
-while {[set driver [driver_of $net]] ne "NULL"} {
-  set net [[clock_input [$driver getInst]] getNet]
-  lappend tap_nets $net
-}
-set tap ""
-foreach net $tap_nets {
-  foreach root [dict values $roots] {
+# Each half taps the register tree on the way to an x1 register of its own banks, at the latest
+# node that still clocks that half's macros in time. Pads in front of each root then close most
+# of the gap for its half. With one tap for both, on the way to bank 0 in the west, the east
+# root hung 169 um away on a net that global routing laid on M4 in one route and on M6 in
+# another: the east banks' lead at FF went from the tree step's 43 to 45 ps to 19 to 24 ps at
+# global route in variant r2h, and stayed at 44 to 58 ps in variant r2d.
+dict for {half root} $roots {
+  set banks [dict get $root_banks $half]
+  set x1_pin [lindex [dict get $bank_registers [lindex [lsort -integer $banks] 0]] 0]
+  set tap_nets {}
+  set net [[[sta::sta_to_db_inst [get_cells -of_objects $x1_pin]] findITerm CLK] getNet]
+  while {[set driver [driver_of $net]] ne "NULL"} {
+    set net [[clock_input [$driver getInst]] getNet]
+    lappend tap_nets $net
+  }
+  set tap ""
+  foreach net $tap_nets {
     if {$tap ne ""} {
       [$root findITerm A] disconnect
     }
     [$root findITerm A] connect $net
+    set tap $net
+    update_timing
+    set leads [sram_leads]
+    if {[tcl::mathfunc::min {*}[lmap bank $banks {dict get $leads $bank}]] >= $lead_goal} {
+      break
+    }
   }
-  set tap $net
-  update_timing
-  if {[tcl::mathfunc::min {*}[dict values [sram_leads]]] >= $lead_goal} {
-    break
-  }
+  set driver [driver_of $tap]
+  lassign [[$root findITerm A] getAvgXY] -> root_x root_y
+  lassign [$driver getAvgXY] -> tap_x tap_y
+  puts [format "sram clock root %s: tap %s, driver %s %.1f um away, on the way to bank %s" $half [$tap getName] \
+    [pin_name $driver] [expr {(abs($root_x - $tap_x) + abs($root_y - $tap_y)) / double($dbu)}] \
+    [lindex [lsort -integer $banks] 0]]
 }
 dict for {half root} $roots {
   while 1 {
@@ -512,15 +524,20 @@ proc drives_loads {inst} {
 # holds them is padded toward the mean.
 # A port register's offset is the mean of its offsets at the fast and the slow corner: padded
 # at the fast corner alone, the verdict registers stayed 39.2 ps early at SS (run signoff-i5).
-set arrivals {}
-foreach pin [all_registers -clock core_clk -clock_pins -edge_triggered] {
-  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-  if {[[$inst getMaster] getName] ni $macro_masters} {
-    lappend arrivals [list [corner_arrival $pin fast] [corner_arrival $pin slow]]
+# The mean core_clk register arrival at FF (reference) and at SS (slow_reference).
+proc measure_reference {} {
+  upvar #0 reference reference slow_reference slow_reference macro_masters macro_masters
+  set arrivals {}
+  foreach pin [all_registers -clock core_clk -clock_pins -edge_triggered] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[[$inst getMaster] getName] ni $macro_masters} {
+      lappend arrivals [list [corner_arrival $pin fast] [corner_arrival $pin slow]]
+    }
   }
+  set reference [mean [lmap pair $arrivals {lindex $pair 0}]]
+  set slow_reference [mean [lmap pair $arrivals {lindex $pair 1}]]
 }
-set reference [mean [lmap pair $arrivals {lindex $pair 0}]]
-set slow_reference [mean [lmap pair $arrivals {lindex $pair 1}]]
+measure_reference
 proc port_offset {pin} {
   upvar #0 reference reference slow_reference slow_reference
   return [expr {([corner_arrival $pin fast] - $reference + [corner_arrival $pin slow] - $slow_reference) / 2}]

@@ -41,6 +41,25 @@ proc post_grt_legalize {} {
   puts "post_grt: legalized with [llength $locked] clock cells locked"
 }
 
+# Clock cells are also kept out of the repair: in variant r2g the setup repair swapped six
+# buffers of the core_clk trunk to SLVT, which brought the merge's out_record registers 28 ps
+# earlier at SS and left setup at -28.8 ps there.
+set clock_insts {}
+foreach inst [post_grt_clock_cells] {
+  dict set clock_insts [$inst getName] 1
+}
+set clock_cells {}
+foreach cell [get_cells *] {
+  if {[dict exists $clock_insts [[sta::sta_to_db_inst $cell] getName]]} {
+    lappend clock_cells $cell
+  }
+}
+if {[llength $clock_cells] != [dict size $clock_insts]} {
+  error "post_grt: found [llength $clock_cells] of [dict size $clock_insts] clock cells in the timer"
+}
+set_dont_touch $clock_cells
+puts "post_grt: [llength $clock_cells] clock cells kept out of the repair"
+
 puts "post_grt: repair of slew, capacitance and setup at global-route parasitics"
 estimate_parasitics -global_routing
 report_worst_slack -max
@@ -68,10 +87,63 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 # Setup repair lengthens a few nets again: the design rules once more.
 estimate_parasitics -global_routing
 repair_design_helper
+global_route -start_incremental
+
+# port inputs (POST_GRT_INPUT_HOLD)
+# Run route-r2d missed hold at FF by up to 6.9 ps on 18 endpoints, the worst from payload_in_data
+# to stage-1 payload registers and one from the ring input, which had +1.6 ps here with signoff's
+# constraints: routing took about 8 ps. The repair below had met them with HB4xp67 cells at the
+# ports, each driving the long wire to its register: in variant r2f one such cell had a 333 ps
+# slew at SS, and its path missed setup by 8.4 ps. So before that repair, each register input
+# that a data port of the descriptor, payload or ring interface reaches gets a delay cell beside
+# its pin while its hold slack at either corner is under input_hold_goal, as long as its setup
+# slack leaves room for the cell: a BUFx2 for a small miss, an HB1xp67 for a larger one.
+if {[info exists ::env(POST_GRT_INPUT_HOLD)] && $::env(POST_GRT_INPUT_HOLD)} {
+  set input_hold_goal 20.0
+  set input_setup_room 60.0
+  set input_large_need 10.0
+  set input_large_room 100.0
+  set input_ports [get_ports {desc_* payload_in_* ring_in_* verd_ready}]
+  set input_hold_buffers 0
+  set input_hold_large 0
+  for {set round 0} {$round < 3} {incr round} {
+    estimate_parasitics -global_routing
+    set short {}
+    foreach pin [get_fanout -from $input_ports -endpoints_only -flat] {
+      set hold [get_property $pin slack_min]
+      set setup [get_property $pin slack_max]
+      if {$hold eq "" || $setup eq "" || $hold >= $input_hold_goal} {
+        continue
+      }
+      if {$input_hold_goal - $hold > $input_large_need && $setup > $input_large_room} {
+        lappend short [list $pin HB1xp67_ASAP7_75t_R]
+      } elseif {$setup > $input_setup_room} {
+        lappend short [list $pin BUFx2_ASAP7_75t_R]
+      }
+    }
+    if {[llength $short] == 0} {
+      break
+    }
+    foreach entry $short {
+      lassign $entry pin cell
+      incr input_hold_buffers
+      if {$cell ne "BUFx2_ASAP7_75t_R"} {
+        incr input_hold_large
+      }
+      set iterm [sta::sta_to_db_pin $pin]
+      lassign [$iterm getAvgXY] -> x y
+      insert_buffer -buffer_cell $cell -load_pins $pin \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name input_hold_$input_hold_buffers -net_name input_hold_net_$input_hold_buffers
+    }
+  }
+  puts "post_grt: $input_hold_buffers hold cells on port inputs, $input_hold_large of them HB1xp67"
+}
+
 if {[info exists ::env(POST_GRT_HOLD)] && $::env(POST_GRT_HOLD)} {
+  estimate_parasitics -global_routing
   repair_timing_helper -hold
 }
-global_route -start_incremental
 
 # scan inputs
 # Each scan input reaches its chain's first flop through one input buffer. The global router's
@@ -143,43 +215,24 @@ if {[info exists ::env(POST_GRT_SRAM_HOLD)] && $::env(POST_GRT_SRAM_HOLD)} {
   puts "post_grt: $sram_hold_buffers hold buffers on SRAM inputs"
 }
 
-# port inputs (POST_GRT_INPUT_HOLD)
-# After the SRAM step, run route-r2d missed hold at FF by up to 6.9 ps on 18 endpoints, the
-# worst from payload_in_data to stage-1 payload registers and one from the ring input, which
-# had +1.6 ps here with signoff's constraints: routing took about 8 ps. Each register input
-# that a data port of the descriptor, payload or ring interface reaches, under input_hold_goal
-# at either corner and with setup room for one buffer, gets a buffer beside its pin.
-if {[info exists ::env(POST_GRT_INPUT_HOLD)] && $::env(POST_GRT_INPUT_HOLD)} {
-  set input_hold_goal 20.0
-  set input_setup_room 60.0
-  set input_ports [get_ports {desc_* payload_in_* ring_in_* verd_ready}]
-  set input_hold_buffers 0
-  for {set round 0} {$round < 2} {incr round} {
-    estimate_parasitics -global_routing
-    set short {}
-    foreach pin [get_fanout -from $input_ports -endpoints_only -flat] {
-      set hold [get_property $pin slack_min]
-      set setup [get_property $pin slack_max]
-      if {$hold ne "" && $setup ne "" && $hold < $input_hold_goal && $setup > $input_setup_room} {
-        lappend short $pin
-      }
-    }
-    if {[llength $short] == 0} {
-      break
-    }
-    foreach pin $short {
-      incr input_hold_buffers
-      set iterm [sta::sta_to_db_pin $pin]
-      lassign [$iterm getAvgXY] -> x y
-      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin \
-        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-        -buffer_name input_hold_$input_hold_buffers -net_name input_hold_net_$input_hold_buffers
-    }
-  }
-  puts "post_grt: $input_hold_buffers hold buffers on port inputs"
+post_grt_legalize
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_grt_hold.rpt
+
+# design rules and hold once more
+# The design rules were last repaired before the hold buffers and the legalization that placed
+# them: in run route-r2d a pin left at 325.8 ps of slew here (limit 320) came to 351.5 ps at SS
+# after routing, and the legalization took hold from the repair's 10 ps margin down to 5.4 ps.
+# The few cells added here move little in the last legalization.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design_helper
+if {[info exists ::env(POST_GRT_HOLD)] && $::env(POST_GRT_HOLD)} {
+  repair_timing_helper -hold
 }
 post_grt_legalize
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_grt_final.rpt
+
+unset_dont_touch $clock_cells
 
 estimate_parasitics -global_routing
 puts "post_grt: after repair"

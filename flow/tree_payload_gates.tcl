@@ -139,6 +139,38 @@ dict for {segment entry} $collapsed {
 }
 update_timing
 
+# Segments against the mean arrival
+# The pads above bring each segment back to where the tree builder had its rows at FF, and the
+# segments then lay from -23.5 to +25.1 ps around the mean arrival at SS at global route and from
+# -30.9 to +27.6 ps on the routed database, against a window of 30 ps for the payload port
+# registers (run route-r2d, own clock report). A segment whose registers come early, by the mean
+# of their FF and SS offsets, gets more pads on both gates; pads only delay, so late segments
+# stay as they are.
+measure_reference
+set late_pads {}
+dict for {segment entry} $collapsed {
+  lassign $entry gates first_row registers before
+  set offset [mean [lmap pin $registers {port_offset $pin}]]
+  set count [expr {int(round(-$offset / $pad_step))}]
+  dict set late_pads $segment [list $count $offset]
+  if {$count > 0} {
+    foreach gate $gates {
+      pad_clock_input [$gate findITerm CLK] $count
+    }
+  }
+}
+update_timing
+measure_reference
+dict for {segment entry} $collapsed {
+  lassign $entry gates first_row registers before
+  lassign [dict get $late_pads $segment] count offset
+  set fast_offsets [lmap pin $registers {expr {[corner_arrival $pin fast] - $reference}}]
+  set slow_offsets [lmap pin $registers {expr {[corner_arrival $pin slow] - $slow_reference}}]
+  puts [format "payload gates: segment %d, mean offset %.1f ps, %d more pads, rows %.1f to %.1f ps at FF and %.1f to %.1f ps at SS from the mean" \
+    $segment $offset [expr {max($count, 0)}] [tcl::mathfunc::min {*}$fast_offsets] [tcl::mathfunc::max {*}$fast_offsets] \
+    [tcl::mathfunc::min {*}$slow_offsets] [tcl::mathfunc::max {*}$slow_offsets]]
+}
+
 dict for {segment entry} $collapsed {
   lassign $entry gates first_row registers before
   dict set lead_after $segment [expr {[row_mean $first_row] - [fast_arrival [pin_name [[lindex $gates 0] findITerm CLK]]]}]
