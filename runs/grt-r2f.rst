@@ -62,3 +62,14 @@ Decision
 ``POST_GRT_INPUT_HOLD`` stays 0. A second try would read the setup room with
 signoff's constraints and use a delay cell sized to the hold that is
 missing. Variant r2f was not routed in detail.
+
+Correction (run grt-r2h)
+------------------------
+
+The diagnosis above is wrong on the setup miss. The path to
+``u_payload.g_segment[6].stage1_data[7]`` holds no cell of the port-input step:
+the hold repair, which ran before that step, had put an HB4xp67
+(``hold13664``) at the port, driving the 14.2 fF wire to the register with a
+333 ps slew at SS (231 ps of cell delay), and the register's hold slack of
++54 ps kept the step away from it. Run grt-r2h moves the port-input step ahead
+of the repair.

@@ -387,3 +387,19 @@ run is described in the record named in the first column.
      - 0
      - 
      - 
+   * - grt-r2g, r2f's placement, early payload segments padded at the tree step, global route as in grt-r2h
+     - global route
+     - −28.8 (signoff constraints, SS; six trunk clock buffers swapped to SLVT by the setup repair)
+     - −143.7
+     - +10.0 (signoff constraints, FF), +12.9 at SS
+     - 0
+     - 
+     - 
+   * - grt-r2h, r2f's tree, port-input hold cells ahead of the hold repair and a last design-rule and hold pass at global route
+     - global route
+     - +32.4 (signoff constraints, SS)
+     - 0
+     - +8.0 (signoff constraints, FF), +19.2 at SS; SRAM clock lead 19.4 ps at FF on the east banks (own clock report)
+     - 0
+     - 
+     - 
