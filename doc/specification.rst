@@ -892,7 +892,9 @@ These skew targets apply:
 
 The tree is final when the tree step ends, and nothing later adds or moves a
 clock buffer: each legalization of the repair at global route locks the clock
-cells (since run grt-r2c, where a moved clock relay cost 40 ps of hold). The step estimates clock wires at M5's resistance, and global
+cells (since run grt-r2c, where a moved clock relay cost 40 ps of hold), and
+the repair there leaves every cell that drives a clock net untouched (since
+run grt-r2g, where the setup repair swapped six trunk buffers to SLVT). The step estimates clock wires at M5's resistance, and global
 routing keeps clock nets on M4 to M7. After the tree builder, the tree script
 does the following, in order:
 
@@ -905,12 +907,15 @@ does the following, in order:
    limit at TT with margin.
 #. Every clock gate, and then every leaf, is padded with BUFx2 cells until its
    registers reach a common arrival (the 95th percentile at FF).
-#. The SRAM clock pins hang on an early branch of their own, tapped from the
-   register tree where every bank leads its x1 and write data registers by the
-   lead goal of 35 ps at FF (10 ps over the target, for what routing adds).
-   Each pair of banks has a BUFx8 between its macros, and each half of the
-   field has a root buffer at the centre of its pair buffers, padded on its
-   own toward the lead goal.
+#. The SRAM clock pins hang on an early branch of their own. Each pair of
+   banks has a BUFx8 between its macros, and each half of the field has a
+   root buffer at the centre of its pair buffers. Each root taps the register
+   tree on the way to an x1 register of its own half, at the latest node where
+   every bank of that half leads its x1 and write data registers by the lead
+   goal of 35 ps at FF (10 ps over the target, for what routing adds), and is
+   padded on its own toward that goal. (With one tap for both halves, the east
+   root hung on a 169 um net whose global route varied by 27 ps, run
+   grt-r2h.)
 #. A clock gate of the descriptor or verdict port stage whose registers come
    more than one pad (11 ps) after the mean register arrival has its
    clock input moved up the tree, one net at a time, while that brings them
@@ -924,7 +929,9 @@ does the following, in order:
    buffer's net takes the default routing rule, not the tree builder's double
    spacing, which the router could not meet beside 64 register pins), and
    both gates of a segment get the same pads, which bring the rows back to
-   their mean arrival at FF. This
+   their mean arrival at FF. A segment whose registers then come early, by
+   the mean of their FF and SS offsets from the mean register arrival, gets
+   that many more pads on both gates (run grt-r2g). This
    keeps the stage-1 gates about 73 ps at SS ahead of their registers, where
    the tree builder's subtree put them 100 to 137 ps ahead, so that
    ``payload_in_valid`` meets the gates' setup.
