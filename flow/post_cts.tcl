@@ -450,6 +450,9 @@ proc sram_leads {} {
 # root hung 169 um away on a net that global routing laid on M4 in one route and on M6 in
 # another: the east banks' lead at FF went from the tree step's 43 to 45 ps to 19 to 24 ps at
 # global route in variant r2h, and stayed at 44 to 58 ps in variant r2d.
+# Every root hangs on the first net of its way before any is timed, so that each macro has a
+# clock while the other half is searched.
+set half_taps {}
 dict for {half root} $roots {
   set banks [dict get $root_banks $half]
   set x1_pin [lindex [dict get $bank_registers [lindex [lsort -integer $banks] 0]] 0]
@@ -459,11 +462,17 @@ dict for {half root} $roots {
     set net [[clock_input [$driver getInst]] getNet]
     lappend tap_nets $net
   }
+  if {![llength $tap_nets]} {
+    error "sram clock root $half: no clock net on the way to [get_full_name $x1_pin]"
+  }
+  [$root findITerm A] connect [lindex $tap_nets 0]
+  dict set half_taps $half $tap_nets
+}
+dict for {half root} $roots {
+  set banks [dict get $root_banks $half]
   set tap ""
-  foreach net $tap_nets {
-    if {$tap ne ""} {
-      [$root findITerm A] disconnect
-    }
+  foreach net [dict get $half_taps $half] {
+    [$root findITerm A] disconnect
     [$root findITerm A] connect $net
     set tap $net
     update_timing
@@ -473,11 +482,15 @@ dict for {half root} $roots {
     }
   }
   set driver [driver_of $tap]
-  lassign [[$root findITerm A] getAvgXY] -> root_x root_y
-  lassign [$driver getAvgXY] -> tap_x tap_y
-  puts [format "sram clock root %s: tap %s, driver %s %.1f um away, on the way to bank %s" $half [$tap getName] \
-    [pin_name $driver] [expr {(abs($root_x - $tap_x) + abs($root_y - $tap_y)) / double($dbu)}] \
-    [lindex [lsort -integer $banks] 0]]
+  if {$driver eq "NULL"} {
+    puts "sram clock root $half: tap [$tap getName], the clock port's net, on the way to bank [lindex [lsort -integer $banks] 0]"
+  } else {
+    lassign [[$root findITerm A] getAvgXY] -> root_x root_y
+    lassign [$driver getAvgXY] -> tap_x tap_y
+    puts [format "sram clock root %s: tap %s, driver %s %.1f um away, on the way to bank %s" $half [$tap getName] \
+      [pin_name $driver] [expr {(abs($root_x - $tap_x) + abs($root_y - $tap_y)) / double($dbu)}] \
+      [lindex [lsort -integer $banks] 0]]
+  }
 }
 dict for {half root} $roots {
   while 1 {
