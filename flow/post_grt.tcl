@@ -41,12 +41,17 @@ proc post_grt_legalize {} {
   puts "post_grt: legalized with [llength $locked] clock cells locked"
 }
 
-# Clock cells are also kept out of the repair: in variant r2g the setup repair swapped six
+# Clock buffers are also kept out of the repair: in variant r2g the setup repair swapped six
 # buffers of the core_clk trunk to SLVT, which brought the merge's out_record registers 28 ps
-# earlier at SS and left setup at -28.8 ps there.
+# earlier at SS and left setup at -28.8 ps there. Clock gates and any other clock cell with a
+# data input stay open to it, since the repair may have to buffer those inputs: with the gates
+# untouchable, repair_design stopped on u_tracker.forward_load (RSZ-3006).
 set clock_insts {}
 foreach inst [post_grt_clock_cells] {
-  dict set clock_insts [$inst getName] 1
+  set master [[$inst getMaster] getName]
+  if {[string match BUF* $master] || [string match INV* $master]} {
+    dict set clock_insts [$inst getName] 1
+  }
 }
 set clock_cells {}
 foreach cell [get_cells *] {
@@ -58,7 +63,7 @@ if {[llength $clock_cells] != [dict size $clock_insts]} {
   error "post_grt: found [llength $clock_cells] of [dict size $clock_insts] clock cells in the timer"
 }
 set_dont_touch $clock_cells
-puts "post_grt: [llength $clock_cells] clock cells kept out of the repair"
+puts "post_grt: [llength $clock_cells] clock buffers kept out of the repair"
 
 puts "post_grt: repair of slew, capacitance and setup at global-route parasitics"
 estimate_parasitics -global_routing
