@@ -103,11 +103,50 @@ global_route -start_incremental
 # that a data port of the descriptor, payload or ring interface reaches gets a delay cell beside
 # its pin while its hold slack at either corner is under input_hold_goal, as long as its setup
 # slack leaves room for the cell: a BUFx2 for a small miss, an HB1xp67 for a larger one.
+#
+# The port budgets count from the register nearest the mean clock arrival. This stage reads them
+# from the tree step's constraints, whose reference register was chosen on the tree's estimate,
+# while signoff chooses it on the final clock. In variant r2i that register came 12.2 ps after
+# the mean at FF at global route, so a payload input with +12.0 ps of hold here had -0.2 ps
+# with signoff's constraints. The goal and the setup room are raised by that offset at each
+# corner, measured against the mean arrival as the constraints define it.
+proc port_reference_offsets {} {
+  set file [open $::env(RESULTS_DIR)/4_cts.sdc]
+  set text [read $file]
+  close $file
+  source /opt/signoff/sdc.tcl
+  set ::clock_tree_built 1
+  sta::worst_slack_cmd max
+  set offsets {}
+  set pattern {-min -add_delay -reference_pin \[get_pins \{([^\}]+)\}\] \[get_ports \{PORT\}\]}
+  foreach {clock port} {core_clk payload_in_data\\\[0\\\] ring_clk ring_in_valid} {
+    if {![regexp -- [string map [list PORT $port] $pattern] $text -> reference]} {
+      error "post_grt: no reference register for $port in 4_cts.sdc"
+    }
+    set latencies [::clock_arrival::at_vertex [lindex [[get_pins $reference] vertices] 0] rise 1]
+    foreach corner {slow fast} {
+      set latency [expr {[dict get $latencies $clock $corner] * 1e12}]
+      dict set offsets $clock $corner [expr {$latency - [mean_clock_arrival $clock $corner]}]
+    }
+    puts [format "post_grt: %s budgets count from %s, %+.1f ps from the mean arrival at SS, %+.1f ps at FF" \
+      $clock $reference [dict get $offsets $clock slow] [dict get $offsets $clock fast]]
+  }
+  return $offsets
+}
+
 if {[info exists ::env(POST_GRT_INPUT_HOLD)] && $::env(POST_GRT_INPUT_HOLD)} {
-  set input_hold_goal 20.0
-  set input_setup_room 60.0
+  set reference_offsets [port_reference_offsets]
+  set hold_shift 0.0
+  set setup_shift 0.0
+  dict for {clock corners} $reference_offsets {
+    set hold_shift [expr {max($hold_shift, [dict get $corners fast])}]
+    set setup_shift [expr {max($setup_shift, -[dict get $corners slow])}]
+  }
+  set input_hold_goal [expr {20.0 + $hold_shift}]
+  set input_setup_room [expr {60.0 + $setup_shift}]
   set input_large_need 10.0
-  set input_large_room 100.0
+  set input_large_room [expr {100.0 + $setup_shift}]
+  puts [format "post_grt: port-input hold goal %.1f ps, setup room %.1f ps" $input_hold_goal $input_setup_room]
   set input_ports [get_ports {desc_* payload_in_* ring_in_* verd_ready}]
   set input_hold_buffers 0
   set input_hold_large 0

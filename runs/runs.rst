@@ -403,3 +403,11 @@ run is described in the record named in the first column.
      - 0
      - 
      - 
+   * - grt-r2j, r2i's tree, port-input hold goal raised by the offset of the constraints' reference register from the mean arrival
+     - global route
+     - +16.2 (signoff constraints, SS)
+     - 0
+     - +7.7 (signoff constraints, FF; r2i −0.01)
+     - 0
+     - 
+     - 
