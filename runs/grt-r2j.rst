@@ -64,9 +64,18 @@ adds less than the 20 to 30 ps that some inputs miss. Run route-r2d lost about
 8 ps of hold on these inputs between global route and signoff, so +7.7 ps is
 not yet enough margin.
 
+An HB1xp67 is no slower than a BUFx2 at FF (the kit's FF tables give about
+13 ps for both into a small load, against 20, 28 and 36 ps for HB2xp67,
+HB3xp67 and HB4xp67). Variant r2k, r2j with the smallest of BUFx2 and
+HB2xp67 to HB4xp67 that covers each miss (setup room 60, 80, 100 and 120 ps),
+put 757 cells on port inputs (589 of them HB2xp67 to HB4xp67) and gave hold at
+FF +2.27 ps on one payload input (``u_payload.g_segment[9].stage1_data[26]``,
+the next endpoint +8.98 ps inside the design) and setup at SS +11.63 ps.
+
 Decision
 --------
 
-The offset is part of the flow (``flow/post_grt.tcl``, port inputs). Still to
-do: a larger delay cell, or more rounds, for the inputs that miss the goal by
-more than one cell gives. Variant r2j was not routed in detail.
+The offset is part of the flow (``flow/post_grt.tcl``, port inputs); r2k's
+cell choice is not, since its worst input came out under r2j's. Still to do:
+read why that input stayed short (its setup room or the rounds) before the
+next change. Variants r2j and r2k were not routed in detail.
