@@ -411,3 +411,11 @@ run is described in the record named in the first column.
      - 0
      - 
      - 
+   * - signoff-r2, make signoff from a clean checkout of ac62090
+     - GDS and full sign-off (FAIL: clocks; open: slack, electrical; own clock report fails at FF)
+     - +5.6 (signoff, SS)
+     - 0
+     - −1.96 (signoff, FF), 5 endpoints; met at SS and TT
+     - 0 at global route
+     - 0 router markers after seven passes; drc, lvs pass
+     - 36,336 (8,246 cells and 28,090 macros)

@@ -11,14 +11,48 @@ two register stages. Control registers sit on a daisy-chained ring with its own
 OpenROAD-flow-scripts and the project's own floorplan, pin, power grid, scan,
 placement and clock tree hooks.
 
-![final layout of run signoff-r1](runs/final_r1.png)
+![final layout of run signoff-r2](runs/final_r2.png)
 
-The picture shows the final database of run signoff-r1, cells colored by
+The picture shows the final database of run signoff-r2, cells colored by
 unit: two rows of ten banks in five columns, the center channel with the
 crossbar spine and both payload register rows (blue), the ring node (yellow)
 and the intake (teal, its port registers in a column at the west edge) on the
 west, and the verdict queue (green) east of the macro field, next to the
 verdict port.
+
+## Run signoff-r2 (the last `make signoff`)
+
+The design is **not signed off**. `make signoff THREADS=12
+SIGNOFF_RECORD=--record` ran from a clean checkout of commit `ac62090` into an
+empty build folder (run signoff-r2, 3 h 46 min from synthesis to the own
+checks). The sign-off command gave **SIGNOFF FAIL**: clocks failed on clock
+slew, and slack and electrical are open under their pending rows; the other 24
+checks passed. The own clock report failed at FF on two targets. `signoff run
+--release` was therefore not run, and no views were built from this run.
+
+| Item | Figure (run signoff-r2) | Run route-r2d | Cause |
+|---|---|---|---|
+| setup (`slack`) | met: +5.6 ps at SS, +100.5 ps at TT, +150.5 ps at FF | +11.6 ps at SS | |
+| hold (`slack`) | −1.96 ps at FF on 5 endpoints, all payload inputs; +17.7 ps at SS, +7.3 ps at TT | −6.9 ps at FF on 18 | the flow's view of the port budgets at global route sits 12.6 ps off signoff's at FF (run grt-r2j; fixed in the flow after this run) |
+| slew (`electrical`) | 2 pins over 0.32 ns at SS, worst 0.3233 ns | 22 pins, 0.3515 ns | routing after the last design-rule pass at global route |
+| clock slew (`clocks`) | 60.9 ps at TT on 7 of 11,999 pins, limit 60 ps | 55.5 ps, passed | the stage-2 row net of payload segment 6, one buffer driving 64 registers |
+| payload row skew (own clock report) | 11.2 ps at FF on segment 6, limit 10 ps | 5.0 ps | the same row net |
+| SRAM clock lead (own clock report) | 24.8 ps at FF on bank 13, limit 25 ps | 27.7 ps | bank 13 lost 9 ps between global route and the final database |
+| port windows (own clock report) | pass: payload_out −26.9/+25.1 ps at SS | −30.9 ps at SS, failed | closed by padding the early payload segments at the tree step (run grt-r2g) |
+
+Every other check passed: drc, lvs, routing (no router marker), IR drop (2.40%),
+power (157.2 mW at SS, an estimate), equivalence, gate-level simulation,
+crossings, bench, coverage, mutants, core_clk port skew (41.0 ps at SS against
+41.65 ps), scan shift through all 16 chains, the four-state run, the layout
+report (50.8%, SLVT 5.9%) and bank latency (6 cycles, worst stage +37.3 ps at
+SS). runs/signoff.csv holds this run's figures. The record is
+runs/signoff-r2.rst.
+
+The flow of the current commit differs from `ac62090` in one step, judged at
+global route only: the port-input hold step reads the port budgets against
+signoff's mean arrival (run grt-r2j: hold at FF +7.7 ps at global route with
+signoff's constraints, against −0.01 ps in run signoff-r2). No `make signoff`
+has run with it.
 
 ## Release 1.0
 
@@ -45,12 +79,11 @@ signoff-r1 and pass their checks (section Hand-off views below). The SPEF of
 each corner is signoff's own extraction, and the netlists are written from the
 database that signoff timed.
 
-## After release 1.0
+## Between release 1.0 and run signoff-r2
 
-The flow of this commit is no longer that of release 1.0, and no `make
-signoff` from a clean checkout has run with it yet. Its changes were judged at
-the tree step and at global route, and one detailed route with them was signed
-off (run route-r2d, not a `make signoff`):
+These changes came after release 1.0 and before run signoff-r2. They were
+judged at the tree step and at global route, and one detailed route with them
+was signed off (run route-r2d, not a `make signoff`):
 
 - Tree step: payload gates (`TREE_PAYLOAD_GATES=1`, run tree-r3) and payload
   bits (`TREE_PAYLOAD_BITS=1`, run tree-r2) are on by default. The row net
@@ -62,8 +95,10 @@ off (run route-r2d, not a `make signoff`):
   r2b's tree that took the hold buffers from 1,567 to 515 and setup at SS from
   +6.0 to +22.1 ps (run grt-r2d).
 - A hold step on the data ports' register inputs at global route
-  (`POST_GRT_INPUT_HOLD`, off) took hold at FF from +1.6 to +7.0 ps but one
-  payload input's setup at SS from +22.1 to −8.4 ps (run grt-r2f).
+  (`POST_GRT_INPUT_HOLD`) took hold at FF from +1.6 to +7.0 ps (run
+  grt-r2f); a payload input's setup miss there came from the hold repair's
+  cell at its port. The step now runs ahead of that repair, and a last
+  design-rule and hold pass follows the legalization (run grt-r2h).
 - The ECO before fill stays off (`ECO_BEFORE_FILL=0`). On run signoff-r1's
   routed database (run eco-r1) each pass of its detailed route took 28
   minutes, as long as a pass of the full route, and the first two left 3,238
@@ -73,8 +108,7 @@ Run route-r2d took variant r2b's tree (built with both tree steps), global
 route as in run grt-r2d, and the row nets' rule taken off by a script before
 detailed routing (the tree step does that itself now; on r2b's placement its
 report matched r2b's line for line). Detailed routing took 99 minutes to 0
-markers. Signoff gave **SIGNOFF FAIL** with these misses, which are now the
-rows of signoff/pending:
+markers. Signoff gave **SIGNOFF FAIL** with these misses:
 
 | Item | Figure (run route-r2d) | Signoff-r1 | Cause |
 |---|---|---|---|
@@ -96,56 +130,54 @@ there only because runs/signoff.csv holds signoff-r1's figures.
 
 ## Targets
 
-Every figure below comes from run signoff-r1, `make signoff` on commit
-`eab3f50`, the last `make signoff` (run route-r2d's figures for the flow of
-this commit are in section After release 1.0) (sign-off on the final database with extracted parasitics, the own
-checks with signoff's SPEF of each corner); bench, coverage and mutant figures
-come from the same run. Paths through the SRAM rest on its typical-only timing
-view, and the bank power on its typical-only power, so those figures are
-estimates.
+Every figure below comes from run signoff-r2, `make signoff` on commit
+`ac62090`, the last `make signoff` (sign-off on the final database with
+extracted parasitics, the own checks with signoff's SPEF of each corner);
+bench, coverage and mutant figures come from the same run. Paths through the
+SRAM rest on its typical-only timing view, and the bank power on its
+typical-only power, so those figures are estimates. Release 1.0's figures
+(run signoff-r1) are in runs/signoff-r1.rst.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS | 833 ps, 25 ps uncertainty, 5% OCV | −21.1 ps on 5 endpoints (func, open), met at TT (+74.4 ps) and FF (+128.3 ps) and in shift (+551.2 ps at SS) | signoff `slack`, run signoff-r1 |
-| Hold | 8 ps uncertainty, at FF | −6.3 ps on 123 endpoints at FF (open); +15.5 ps at SS and +10.0 ps at TT; both modes alike | signoff `slack`, run signoff-r1 |
-| Throughput | one descriptor per cycle (100%) | 100% (`throughput_pct`) | bench run `workload`, signoff `bench`, run signoff-r1 |
-| Descriptor to verdict | 15 cycles or fewer | 13 cycles (`latency_cycles`) | bench run `workload`, run signoff-r1 |
-| Bank read latency | 7 cycles or fewer, equal for every bank | 6 cycles for all 20 banks; worst stage slack +61.0 ps at SS (bank 18, an estimate) | `make own-latency`, run signoff-r1 |
-| Payload register stages | exactly two on every bit | two on all 1,088 bits | layout report, run signoff-r1 |
-| Bank count and size | 14 to 20 banks, nearest 48,000 cells | 20 banks; 35,324 cells synthesized, 50,270 in the final database | signoff `size`, layout report, run signoff-r1 |
-| Utilization | 48% at start | 48% at the floorplan, 51.0% final (cells 8,383 um2 by signoff, macros 28,090 um2, core 72,075 um2) | layout report, run signoff-r1 |
-| Outline | about twice as wide as tall, die at most 74,560 um2 | die 385.67 x 193.32 um (74,557 um2), core 381.35 x 189.00 um | signoff `goals`, layout report, run signoff-r1 |
-| Vt mix | SLVT at most 28% of cells | 5.8% | layout report, run signoff-r1 |
-| Scan | 16 chains, no chain across a domain | 16 chains of 610 to 760 flops (11,999 flops), ordered by clock leaf; shift simulation of the final netlist passes | `make scan-sim`, run signoff-r1 |
+| Core clock, setup at SS | 833 ps, 25 ps uncertainty, 5% OCV | +5.6 ps (func), met at TT (+100.5 ps) and FF (+150.5 ps) and in shift (+563.6 ps at SS) | signoff `slack`, run signoff-r2 |
+| Hold | 8 ps uncertainty, at FF | −1.96 ps on 5 endpoints at FF (open); +17.7 ps at SS and +7.3 ps at TT; both modes alike | signoff `slack`, run signoff-r2 |
+| Throughput | one descriptor per cycle (100%) | 100% (`throughput_pct`) | bench run `workload`, signoff `bench`, run signoff-r2 |
+| Descriptor to verdict | 15 cycles or fewer | 13 cycles (`latency_cycles`) | bench run `workload`, run signoff-r2 |
+| Bank read latency | 7 cycles or fewer, equal for every bank | 6 cycles for all 20 banks; worst stage slack +37.3 ps at SS (bank 16, an estimate) | `make own-latency`, run signoff-r2 |
+| Payload register stages | exactly two on every bit | two on all 1,088 bits | layout report, run signoff-r2 |
+| Bank count and size | 14 to 20 banks, nearest 48,000 cells | 20 banks; 35,324 cells synthesized, 49,678 in the final database | signoff `size`, layout report, run signoff-r2 |
+| Utilization | 48% at start | 48% at the floorplan, 50.8% final (cells 8,246 um2 by signoff, macros 28,090 um2, core 72,075 um2) | layout report, run signoff-r2 |
+| Outline | about twice as wide as tall, die at most 74,560 um2 | die 385.67 x 193.32 um (74,557 um2), core 381.35 x 189.00 um | signoff `goals`, layout report, run signoff-r2 |
+| Vt mix | SLVT at most 28% of cells | 5.9% | layout report, run signoff-r2 |
+| Scan | 16 chains, no chain across a domain | 16 chains of 610 to 760 flops (11,999 flops), ordered by clock leaf; shift simulation of the final netlist passes | `make scan-sim`, run signoff-r2 |
 | Clock gating | throughout | every wide register group with an enable but the verdict queue's head; test enable on `scan_en` | specification, section Clocks, resets and modes |
-| Signal layers | M1 to M7, M8 and M9 power only | signals on M2 to M7, none above M7 | signoff `routing`, layout report, run signoff-r1 |
-| Static IR drop | 3% per rail | VDD 2.44%, VSS 2.35% (an estimate: 160.3 mW at SS, 127.6 mW of it in the banks) | signoff `ir` and `power`, run signoff-r1 |
-| Clock slew | 60 ps at TT | 48.7 ps, no pin over | signoff `clocks`, run signoff-r1 |
-| Port skew | 41.65 ps (signoff), 30 ps window around the mean arrival (specification) | core_clk port skew 22.8 ps at SS; windows within 8.4 ps (descriptor), 10.1 ps (verdict), 10.5 ps (payload_in) and 17.0 ps (payload_out) at FF, 16.4, 6.2, 21.0 and 22.8 ps at SS | signoff `clocks`, `make own-clock`, run signoff-r1 |
-| SRAM clock lead | 25 ps at FF | 26.9 ps on the worst banks (16 and 19) | `make own-clock`, run signoff-r1 |
-| Payload row skew | 10 ps at FF | 10.0 ps on segment 15, just over (open) | `make own-clock`, run signoff-r1 |
-| DRC, LVS, antennas | clean | drc, lvs and routing pass, no router marker; the kit has no antenna rules | signoff, run signoff-r1 |
-| Logic | equivalent to the RTL, crossings listed | equiv, rtl, gatesim, structure, crossings pass on the final database | signoff, run signoff-r1 |
-| Four-state simulation | no unknown control output after reset | none in 350 core and 57 ring samples | `make own-four-state`, run signoff-r1 |
-| Coverage | 90% of lines and branches | 100% of lines and branches | signoff `coverage`, run signoff-r1 |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20; the survivors are listed below | signoff `mutants`, run signoff-r1 |
+| Signal layers | M1 to M7, M8 and M9 power only | signals on M2 to M7, none above M7 | signoff `routing`, layout report, run signoff-r2 |
+| Static IR drop | 3% per rail | VDD 2.40%, VSS 2.34% (an estimate: 157.2 mW at SS, 127.6 mW of it in the banks) | signoff `ir` and `power`, run signoff-r2 |
+| Clock slew | 60 ps at TT | 60.9 ps on 7 of 11,999 pins, all on the stage-2 row of payload segment 6 (open) | signoff `clocks`, run signoff-r2 |
+| Port skew | 41.65 ps (signoff), 30 ps window around the mean arrival (specification) | core_clk port skew 41.0 ps at SS; windows within 17.3 ps (descriptor), 14.6 ps (verdict), 24.8 ps (payload_in) and 26.9 ps (payload_out) at SS, within 20.9 ps at FF | signoff `clocks`, `make own-clock`, run signoff-r2 |
+| SRAM clock lead | 25 ps at FF | 24.8 ps on bank 13 (open); 25 ps or more on the other 19 | `make own-clock`, run signoff-r2 |
+| Payload row skew | 10 ps at FF | 11.2 ps on segment 6 (open) | `make own-clock`, run signoff-r2 |
+| DRC, LVS, antennas | clean | drc, lvs and routing pass, no router marker; the kit has no antenna rules | signoff, run signoff-r2 |
+| Logic | equivalent to the RTL, crossings listed | equiv, rtl, gatesim, structure, crossings pass on the final database | signoff, run signoff-r2 |
+| Four-state simulation | no unknown control output after reset | no unknown sample | `make own-four-state`, run signoff-r2 |
+| Coverage | 90% of lines and branches | 100% of lines (539) and branches (158) | signoff `coverage`, run signoff-r2 |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20; the survivors are listed below | signoff `mutants`, run signoff-r2 |
 
 ## Closed and open
 
-Closed on the final database of run signoff-r1: throughput and latency, bank
-read latency, payload stages, size, outline, utilization, Vt mix, scan, signal
-layers, IR drop, clock slew, port skew and port windows, SRAM clock lead, DRC,
-LVS and routing, logic equivalence and crossings, the four-state simulation,
-coverage and mutants.
+Closed on the final database of run signoff-r2: setup at every corner,
+throughput and latency, bank read latency, payload stages, size, outline,
+utilization, Vt mix, scan, signal layers, IR drop, port skew and every port
+window, DRC, LVS and routing, logic equivalence and crossings, the four-state
+simulation, coverage and mutants.
 
-Open in release 1.0: setup at SS on the stage-1 payload gate enables, hold at
-FF into the SRAM write data of banks 16 and 18, slew on two pins at SS, and the
-payload row skew on one segment (the table in section Release 1.0 gives their
-causes). With the flow of this commit, run route-r2d closed the setup, the
-SRAM hold and the row skew, and left hold at FF on 18 input endpoints, slew on
-22 pins at SS and the payload_out window at SS open (section After release
-1.0); that is a routed variant, not a `make signoff`, so nothing here is
-signed off.
+Open (signoff/pending, run signoff-r2): hold at FF on 5 payload inputs
+(−1.96 ps), slew on 2 pins at SS (0.3233 ns), clock slew at TT on 7 pins of
+payload segment 6's stage-2 row (60.9 ps), the payload row skew of segment 6
+(11.2 ps at FF) and the SRAM clock lead of bank 13 (24.8 ps at FF). The
+design is not signed off.
+
 Signoff's lock check was not applicable in the clean clone, which lies outside
 the project tree; CI runs it on every landing. The ECO stage on the routed
 database (flow/eco.tcl, `ECO_BEFORE_FILL=1`) ran on the slice once, on run
