@@ -138,7 +138,17 @@ export DETAILED_ROUTE_END_ITERATION ?= 8
 # eco-in-session). On run signoff-r1's database (run eco-r1) every pass of the router took as
 # long as a pass of the full route, 28 minutes, and left about 3,000 markers.
 export ECO_BEFORE_FILL ?= 0
-export PRE_FILLCELL_TCL = $(if $(filter 1,$(ECO_BEFORE_FILL)),$(FLOW_SCRIPTS)/eco.tcl)
+# VT-swap ECO on the routed database (ECO_SWAP = 1, flow/eco_swap.tcl): cells of the paths that
+# routing left under a goal move to the next threshold flavour of the same footprint, so no wire
+# changes.
+export ECO_SWAP ?= 1
+export ECO_HOLD_GOAL ?= 2
+export ECO_SETUP_GOAL ?= 2
+export ECO_SLEW_GOAL ?= 310
+export ECO_SETUP_ROOM ?= 30
+export ECO_HOLD_ROOM ?= 12
+export ECO_SWAP_ROUNDS ?= 4
+export PRE_FILLCELL_TCL = $(if $(filter 1,$(ECO_BEFORE_FILL)),$(FLOW_SCRIPTS)/eco.tcl,$(if $(filter 1,$(ECO_SWAP)),$(FLOW_SCRIPTS)/eco_swap.tcl))
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_report.tcl
