@@ -475,3 +475,11 @@ run is described in the record named in the first column.
      - 0
      - 
      - 
+   * - eco-swap, variant r3c's routed database after the VT-swap ECO (14 swaps)
+     - final database
+     - +2.2 (signoff, SS)
+     - 0
+     - +2.2 (signoff, FF)
+     - 
+     - 0 (signoff drc)
+     - 
