@@ -483,3 +483,11 @@ run is described in the record named in the first column.
      - 
      - 0 (signoff drc)
      - 
+   * - signoff-r5, make signoff of 2f088ad: SIGNOFF PASS, own checks pass
+     - final database
+     - +5.7 (signoff, SS)
+     - 0
+     - +3.4 (signoff, FF)
+     - 0
+     - 0 (signoff drc)
+     - 36,346

@@ -11,86 +11,60 @@ two register stages. Control registers sit on a daisy-chained ring with its own
 OpenROAD-flow-scripts and the project's own floorplan, pin, power grid, scan,
 placement and clock tree hooks.
 
-![final layout of run signoff-r2](runs/final_r2.png)
+![final layout of run signoff-r5](runs/final_r5.png)
 
-The picture shows the final database of run signoff-r2, cells colored by
+The picture shows the final database of run signoff-r5, cells colored by
 unit: two rows of ten banks in five columns, the center channel with the
 crossbar spine and both payload register rows (blue), the ring node (yellow)
 and the intake (teal, its port registers in a column at the west edge) on the
 west, and the verdict queue (green) east of the macro field, next to the
 verdict port.
 
-## Run signoff-r2 (the last `make signoff`)
+## Run signoff-r5: signed off
 
-The design is **not signed off**. `make signoff THREADS=12
-SIGNOFF_RECORD=--record` ran from a clean checkout of commit `ac62090` into an
-empty build folder (run signoff-r2, 3 h 46 min from synthesis to the own
-checks). The sign-off command gave **SIGNOFF FAIL**: clocks failed on clock
-slew, and slack and electrical are open under their pending rows; the other 24
-checks passed. The own clock report failed at FF on two targets. `signoff run
---release` was therefore not run, and no views were built from this run.
+The design is **signed off**. `make signoff THREADS=12
+SIGNOFF_RECORD=--record` ran from a clean checkout of commit `2f088ad` into an
+empty build folder, with an empty HOME (run signoff-r5, 3 h 38 min from
+synthesis to the own checks, exit 0). The sign-off command gave **SIGNOFF
+PASS** (27 checks passed; lock, frozen, antenna, rebuilt, levels, faults and
+record not applicable, each with its reason), signoff/pending was empty, and
+every own check passed: scan shift through all 16 chains, the four-state
+run, the layout report, the clock report at SS and FF and bank latency.
+runs/signoff.csv holds this run's figures, and the record is
+runs/signoff-r5.rst. The lock check is not applicable in a clone outside the
+project tree; `signoff lock` in the project tree passes, and CI runs it on
+every landing.
 
-| Item | Figure (run signoff-r2) | Run route-r2d | Cause |
-|---|---|---|---|
-| setup (`slack`) | met: +5.6 ps at SS, +100.5 ps at TT, +150.5 ps at FF | +11.6 ps at SS | |
-| hold (`slack`) | −1.96 ps at FF on 5 endpoints, all payload inputs; +17.7 ps at SS, +7.3 ps at TT | −6.9 ps at FF on 18 | the flow's view of the port budgets at global route sits 12.6 ps off signoff's at FF (run grt-r2j; fixed in the flow after this run) |
-| slew (`electrical`) | 2 pins over 0.32 ns at SS, worst 0.3233 ns | 22 pins, 0.3515 ns | routing after the last design-rule pass at global route |
-| clock slew (`clocks`) | 60.9 ps at TT on 7 of 11,999 pins, limit 60 ps | 55.5 ps, passed | the stage-2 row net of payload segment 6, one buffer driving 64 registers |
-| payload row skew (own clock report) | 11.2 ps at FF on segment 6, limit 10 ps | 5.0 ps | the same row net |
-| SRAM clock lead (own clock report) | 24.8 ps at FF on bank 13, limit 25 ps | 27.7 ps | bank 13 lost 9 ps between global route and the final database |
-| port windows (own clock report) | pass: payload_out −26.9/+25.1 ps at SS | −30.9 ps at SS, failed | closed by padding the early payload segments at the tree step (run grt-r2g) |
+What made the difference since run signoff-r2 (`ac62090`, SIGNOFF FAIL):
 
-Every other check passed: drc, lvs, routing (no router marker), IR drop (2.40%),
-power (157.2 mW at SS, an estimate), equivalence, gate-level simulation,
-crossings, bench, coverage, mutants, core_clk port skew (41.0 ps at SS against
-41.65 ps), scan shift through all 16 chains, the four-state run, the layout
-report (50.8%, SLVT 5.9%) and bank latency (6 cycles, worst stage +37.3 ps at
-SS). runs/signoff.csv holds this run's figures. The record is
-runs/signoff-r2.rst.
+- Tree step: each payload row is driven in two halves by two buffers (the
+  clock slew of 60.9 ps at TT on segment 6's stage-2 row, now 31.7 ps at the
+  worst pin of the design), and the SRAM pair buffers are BUFx16f with a
+  42 ps lead goal (lowest SRAM lead at FF 54.7 ps, from 24.8 ps); runs
+  signoff-r3 and grt-r3b.
+- Global route: six rounds of port-input hold cells against signoff's mean
+  arrival, resistance-aware routing of the critical and clock nets, a last
+  pass that repairs slew to a 30% margin and setup as well, and the
+  constraints read again on the global router's parasitics, so that the
+  port budgets count from a register at the mean arrival (variants r3c to
+  r3f, runs grt-r3b and route-r3c).
+- A VT-swap ECO on the routed database before fill (flow/eco_swap.tcl,
+  `ECO_SWAP=1`, run eco-swap): cells of the paths that routing leaves under
+  2 ps of hold or setup, and drivers of pins over 310 ps of slew, move to the
+  next threshold flavour of the same footprint, so no wire changes. Timed per
+  corner and mode on the routed parasitics, it gives signoff's figures. In
+  run signoff-r5 it took setup at SS from -7.2 to +5.7 ps and hold at FF from
+  +0.4 to +3.4 ps with 10 swaps, in 171 s.
 
-The flow of the current commit differs from `ac62090`, and no `make signoff`
-has finished with it. A clean `make signoff` of commit `9937b13` (run
-signoff-r3, runs/signoff-r3.rst) was stopped in its first detailed-route pass,
-after its global-route database, read with signoff's constraints, showed two
-misses that routing could not mend: payload port registers 33.8 ps after the
-mean arrival at SS (the east SRAM root had tapped a trunk relay net to reach
-its new lead goal, which made segments 12 and 16 late) and +4.6 ps of setup
-on a gate enable that lost 10.6 ps to routing in run signoff-r2. Variants on
-that run's placement, judged at global route (run grt-r3b,
-runs/grt-r3b.rst), then set the flow as it stands:
+The ECO before fill that routes again (flow/eco.tcl, `ECO_BEFORE_FILL=1`)
+stays off: on run signoff-r1's routed database (run eco-r1) each pass of its
+detailed route took 28 minutes, as long as a pass of the full route, and the
+first two left 3,238 and 2,674 markers.
 
-- each payload row is driven in two halves by two buffers (estimated clock
-  slew of the rows at TT 24.8 to 26.9 ps, against 58.0 ps with one buffer);
-- the SRAM pair buffers are BUFx16f and the lead goal of the tree step is
-  42 ps; both roots tap the same leaf nets as in run signoff-r2, and the
-  lowest SRAM lead at global route is 42.6 ps (variant r3b) or 58.2 ps
-  (variant r3c), against 34.1 ps in run signoff-r2;
-- the port-input hold step at global route reads the port budgets against
-  signoff's mean arrival and runs six rounds; the last pass at global route
-  repairs slew to a 30% margin and repairs setup as well (variant r3d: setup
-  +21.5 ps at SS, hold +9.6 ps at FF);
-- global routing is resistance-aware for the 10% most critical nets and the
-  clock nets (variant r3c: setup +6.0 ps at SS, hold +10.0 ps at FF, own
-  clock report passes at FF and SS; without it a 158 um net of the bank-16
-  address path reached a 596 ps slew and −136.6 ps in variant r3b).
-
-- the global-route stage reads the constraints again on its own parasitics,
-  so that the port budgets count from a register at the mean arrival
-  (variant r3f: setup +25.1 ps at SS, hold +10.0 ps at FF at global route,
-  own clock report passes at FF; without it the flow saw the worst input
-  path 15.7 ps better than signoff did, variant r3e).
-
-Variant r3c, detail-routed (run route-r3c, runs/route-r3c.rst): 104.6 min to
-0 markers at 12 threads; signoff's slack, clocks and electrical on it left
-setup −2.75 ps at SS and hold −2.37 ps at FF on two endpoints each and slew on
-two pins (0.3294 ns), so routing still takes up to 9 ps of setup and 12 ps of
-hold from global route; every clock item passed there (clock slew at TT and
-core_clk port skew included), and the own clock report passed at FF and SS
-(SRAM lead 54.9 ps at the lowest, payload row skew within 5.6 ps). Variant r3f's flow, the flow of this commit, has not been
-detail-routed. A buffer tree of its own for the stage-1 gate enables was
-tried and dropped (variant r3a: slower, and it stopped the repair with
-EST-0104). signoff/pending holds run signoff-r2's rows, the last finished
-`make signoff`.
+Run signoff-r4 (a clean run of `c504fc4`, the same flow without the swap
+ECO) was stopped during its tree step once the ECO had passed signoff's
+slack, electrical, equivalence, DRC and LVS on variant r3c's routed
+database; its record is this paragraph.
 
 ## Release 1.0
 
@@ -168,65 +142,71 @@ there only because runs/signoff.csv holds signoff-r1's figures.
 
 ## Targets
 
-Every figure below comes from run signoff-r2, `make signoff` on commit
-`ac62090`, the last `make signoff` (sign-off on the final database with
+Every figure below comes from run signoff-r5, `make signoff` on commit
+`2f088ad`, the last `make signoff` (sign-off on the final database with
 extracted parasitics, the own checks with signoff's SPEF of each corner);
 bench, coverage and mutant figures come from the same run. Paths through the
 SRAM rest on its typical-only timing view, and the bank power on its
 typical-only power, so those figures are estimates. Release 1.0's figures
-(run signoff-r1) are in runs/signoff-r1.rst.
+(run signoff-r1) are in runs/signoff-r1.rst, run signoff-r2's in
+runs/signoff-r2.rst.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS | 833 ps, 25 ps uncertainty, 5% OCV | +5.6 ps (func), met at TT (+100.5 ps) and FF (+150.5 ps) and in shift (+563.6 ps at SS) | signoff `slack`, run signoff-r2 |
-| Hold | 8 ps uncertainty, at FF | −1.96 ps on 5 endpoints at FF (open); +17.7 ps at SS and +7.3 ps at TT; both modes alike | signoff `slack`, run signoff-r2 |
-| Throughput | one descriptor per cycle (100%) | 100% (`throughput_pct`) | bench run `workload`, signoff `bench`, run signoff-r2 |
-| Descriptor to verdict | 15 cycles or fewer | 13 cycles (`latency_cycles`) | bench run `workload`, run signoff-r2 |
-| Bank read latency | 7 cycles or fewer, equal for every bank | 6 cycles for all 20 banks; worst stage slack +37.3 ps at SS (bank 16, an estimate) | `make own-latency`, run signoff-r2 |
-| Payload register stages | exactly two on every bit | two on all 1,088 bits | layout report, run signoff-r2 |
-| Bank count and size | 14 to 20 banks, nearest 48,000 cells | 20 banks; 35,324 cells synthesized, 49,678 in the final database | signoff `size`, layout report, run signoff-r2 |
-| Utilization | 48% at start | 48% at the floorplan, 50.8% final (cells 8,246 um2 by signoff, macros 28,090 um2, core 72,075 um2) | layout report, run signoff-r2 |
-| Outline | about twice as wide as tall, die at most 74,560 um2 | die 385.67 x 193.32 um (74,557 um2), core 381.35 x 189.00 um | signoff `goals`, layout report, run signoff-r2 |
-| Vt mix | SLVT at most 28% of cells | 5.9% | layout report, run signoff-r2 |
-| Scan | 16 chains, no chain across a domain | 16 chains of 610 to 760 flops (11,999 flops), ordered by clock leaf; shift simulation of the final netlist passes | `make scan-sim`, run signoff-r2 |
+| Core clock, setup at SS | 833 ps, 25 ps uncertainty, 5% OCV | +5.7 ps (func), met at TT (+99.7 ps) and FF (+150.2 ps) and in shift (+553.4 ps at SS) | signoff `slack`, run signoff-r5 |
+| Hold | 8 ps uncertainty, at FF | +3.4 ps at FF, +13.7 ps at TT, +10.4 ps at SS; both modes alike | signoff `slack`, run signoff-r5 |
+| Throughput | one descriptor per cycle (100%) | 100% (`throughput_pct`) | bench run `workload`, signoff `bench`, run signoff-r5 |
+| Descriptor to verdict | 15 cycles or fewer | 13 cycles (`latency_cycles`) | bench run `workload`, run signoff-r5 |
+| Bank read latency | 7 cycles or fewer, equal for every bank | 6 cycles for all 20 banks; worst stage slack +55.3 ps at SS (bank 19, an estimate) | `make own-latency`, run signoff-r5 |
+| Payload register stages | exactly two on every bit | two on all 1,088 bits | layout report, run signoff-r5 |
+| Bank count and size | 14 to 20 banks, nearest 48,000 cells | 20 banks; 35,324 cells synthesized, 49,601 in the final database (33,584 without buffers and ties, by signoff) | signoff `size`, layout report, run signoff-r5 |
+| Utilization | 48% at start | 48% at the floorplan, 50.9% final (cells 8,257 um2 by signoff, macros 28,090 um2, core 72,075 um2) | layout report, run signoff-r5 |
+| Outline | about twice as wide as tall, die at most 74,560 um2 | die 385.67 x 193.32 um (74,557 um2), core 381.35 x 189.00 um | signoff `goals`, layout report, run signoff-r5 |
+| Vt mix | SLVT at most 28% of cells | 5.4% | layout report, run signoff-r5 |
+| Scan | 16 chains, no chain across a domain | 16 chains of 610 to 760 flops (11,999 flops), ordered by clock leaf; shift simulation of the final netlist passes | `make scan-sim`, run signoff-r5 |
 | Clock gating | throughout | every wide register group with an enable but the verdict queue's head; test enable on `scan_en` | specification, section Clocks, resets and modes |
-| Signal layers | M1 to M7, M8 and M9 power only | signals on M2 to M7, none above M7 | signoff `routing`, layout report, run signoff-r2 |
-| Static IR drop | 3% per rail | VDD 2.40%, VSS 2.34% (an estimate: 157.2 mW at SS, 127.6 mW of it in the banks) | signoff `ir` and `power`, run signoff-r2 |
-| Clock slew | 60 ps at TT | 60.9 ps on 7 of 11,999 pins, all on the stage-2 row of payload segment 6 (open) | signoff `clocks`, run signoff-r2 |
-| Port skew | 41.65 ps (signoff), 30 ps window around the mean arrival (specification) | core_clk port skew 41.0 ps at SS; windows within 17.3 ps (descriptor), 14.6 ps (verdict), 24.8 ps (payload_in) and 26.9 ps (payload_out) at SS, within 20.9 ps at FF | signoff `clocks`, `make own-clock`, run signoff-r2 |
-| SRAM clock lead | 25 ps at FF | 24.8 ps on bank 13 (open); 25 ps or more on the other 19 | `make own-clock`, run signoff-r2 |
-| Payload row skew | 10 ps at FF | 11.2 ps on segment 6 (open) | `make own-clock`, run signoff-r2 |
-| DRC, LVS, antennas | clean | drc, lvs and routing pass, no router marker; the kit has no antenna rules | signoff, run signoff-r2 |
-| Logic | equivalent to the RTL, crossings listed | equiv, rtl, gatesim, structure, crossings pass on the final database | signoff, run signoff-r2 |
-| Four-state simulation | no unknown control output after reset | no unknown sample | `make own-four-state`, run signoff-r2 |
-| Coverage | 90% of lines and branches | 100% of lines (539) and branches (158) | signoff `coverage`, run signoff-r2 |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20; the survivors are listed below | signoff `mutants`, run signoff-r2 |
+| Signal layers | M1 to M7, M8 and M9 power only | signals on M2 to M7, none above M7 | signoff `routing`, layout report, run signoff-r5 |
+| Static IR drop | 3% per rail | VDD 2.53%, VSS 2.34% (an estimate: 157.4 mW at SS, 127.6 mW of it in the banks) | signoff `ir` and `power`, run signoff-r5 |
+| Slew | 0.32 ns | no pin over (13 of 13 electrical items) | signoff `electrical`, run signoff-r5 |
+| Clock slew | 60 ps at TT | 31.7 ps, worst at `u_merge.compare_descriptor[84]`, 0 of 11,999 pins over | signoff `clocks`, run signoff-r5 |
+| Port skew | 41.65 ps (signoff), 30 ps window around the mean arrival (specification) | core_clk port skew 21.4 ps at SS; largest offset from the mean 18.4 ps (descriptor), 7.3 ps (verdict), 17.5 ps (payload_in) and 21.4 ps (payload_out) at SS, 14.6 ps at FF | signoff `clocks`, `make own-clock`, run signoff-r5 |
+| SRAM clock lead | 25 ps at FF | 54.7 ps at the lowest (bank 16); 94.3 ps at SS | `make own-clock`, run signoff-r5 |
+| Payload row skew | 10 ps at FF | 5.2 ps (segment 6); 6.6 ps at SS | `make own-clock`, run signoff-r5 |
+| DRC, LVS, antennas | clean | drc, lvs and routing pass, no router marker; the kit has no antenna rules | signoff, run signoff-r5 |
+| Logic | equivalent to the RTL, crossings listed | equiv, rtl, gatesim, structure, crossings pass on the final database | signoff, run signoff-r5 |
+| Four-state simulation | no unknown control output after reset | no unknown sample | `make own-four-state`, run signoff-r5 |
+| Coverage | 90% of lines and branches | 100% of lines (539) and branches (158) | signoff `coverage`, run signoff-r5 |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20; the survivors are listed below | signoff `mutants`, run signoff-r5 |
 
 ## Closed and open
 
-Closed on the final database of run signoff-r2: setup at every corner,
-throughput and latency, bank read latency, payload stages, size, outline,
-utilization, Vt mix, scan, signal layers, IR drop, port skew and every port
-window, DRC, LVS and routing, logic equivalence and crossings, the four-state
-simulation, coverage and mutants.
+Closed on the final database of run signoff-r5: every target above, and
+every check of the sign-off command (SIGNOFF PASS with signoff/pending
+empty). Nothing is open on pending.
 
-Open (signoff/pending, run signoff-r2): hold at FF on 5 payload inputs
-(−1.96 ps), slew on 2 pins at SS (0.3233 ns), clock slew at TT on 7 pins of
-payload segment 6's stage-2 row (60.9 ps), the payload row skew of segment 6
-(11.2 ps at FF) and the SRAM clock lead of bank 13 (24.8 ps at FF). The
-design is not signed off.
+Left open, outside the sign-off's bars:
 
-Signoff's lock check was not applicable in the clean clone, which lies outside
-the project tree; CI runs it on every landing. The ECO stage on the routed
-database (flow/eco.tcl, `ECO_BEFORE_FILL=1`) ran on the slice once, on run
-signoff-r1's database (run eco-r1), and was stopped after two passes of its
-detailed route (28 minutes each, 2,674 markers left); it is off.
+- Routing takes a few picoseconds from global route that the flow does not
+  foresee: 32.3 ps of setup on the merge's flag compare and up to about
+  20 ps of hold where the merge's compare clock branch comes out later than
+  its estimate (runs eco-swap and signoff-r5). The VT-swap ECO mends misses
+  of this size; a hold path whose cells are all of the R flavour already, or
+  a setup or slew path of SL cells, it cannot mend, and it says so in its
+  report.
+- The ECO stage passes over a line of its timing sessions that it does not
+  know instead of stopping on it (the sessions write only the four kinds it
+  reads); it has no bad-input test of its own.
+- `signoff run --release` on this run's database: see runs/signoff-r5.rst.
 
-Earlier full sign-offs: run signoff-i5 (commit `3a1d8d7`) missed setup by
-34.7 ps, hold by 30.9 ps and clock slew on 41 pins; run full-pass-eco missed
-setup by 70.3 ps, hold by 5.5 ps, clock slew on 217 pins, port skew and the
-SRAM lead; run full-pass-base missed setup by 265.4 ps, hold by 96.8 ps, IR
-drop, slew on 518 pins and routing by one short.
+Earlier full sign-offs: run signoff-r2 (commit `ac62090`) missed hold by
+1.96 ps on 5 payload inputs, slew on 2 pins, clock slew on segment 6's
+stage-2 row, the payload row skew of segment 6 and the SRAM lead of bank 13;
+run signoff-r1 (release 1.0) missed setup by 21.1 ps and hold by 6.3 ps; run
+signoff-i5 (commit `3a1d8d7`) missed setup by 34.7 ps, hold by 30.9 ps and
+clock slew on 41 pins; run full-pass-eco missed setup by 70.3 ps, hold by
+5.5 ps, clock slew on 217 pins, port skew and the SRAM lead; run
+full-pass-base missed setup by 265.4 ps, hold by 96.8 ps, IR drop, slew on
+518 pins and routing by one short.
 
 The RTL has not changed since RTL freeze at commit `3225919`, except in the
 verdict queue's head, whose read pointer became a one-hot select in four
@@ -295,10 +275,11 @@ lock,design,bench,coverage,mutants`, builds the flow through placement with
 its checks (unconstrained endpoints, constraints that match nothing, macro
 legality, supply connections, floorplan and scan targets), simulates a shift
 through every scan chain, and runs `signoff run --early` on the placed
-database. `.ci/run` installs what it needs and calls it. On this machine `make ci
-THREADS=8` took 21 min 44 s on a clean clone of commit `14ecd7a`, beside a
-global route at 4 threads, and `make ci THREADS=3` took 28 min 31 s on commit
-`f5888cb`, beside a detailed route at 12 threads.
+database. `.ci/run` installs what it needs and calls it. On this machine
+`.ci/run` (`make ci THREADS=8`) took 31 min 13 s on a clean clone of commit
+`d114a35`, beside the tree step and global route of run signoff-r5 at 12
+threads, and `make ci THREADS=3` took 28 min 31 s on commit `f5888cb`, beside
+a detailed route at 12 threads.
 
 Other targets:
 
