@@ -9,9 +9,10 @@ north, and the capture indexer takes the verdicts on the east. The control ring
 runs from the west edge of a slice to its east edge and on to the next slice.
 
 The block is handed over as the views of section Views, and the figures below
-describe the final database of run signoff-r1 (``make signoff`` from a
-clean checkout of commit ``eab3f50``). That database is not signed off, and
-the README lists its open items. What is seen at the ports and registers is specified in *Creamery-SRT interface*.
+describe the final database of run signoff-r5 (``make signoff`` from a clean
+checkout of commit ``2f088ad``), which is signed off (SIGNOFF PASS, every own
+check passed). A figure that names run signoff-r1 comes from release 1.0's
+database (commit ``eab3f50``) and was not measured again. What is seen at the ports and registers is specified in *Creamery-SRT interface*.
 
 Outline
 -------
@@ -22,8 +23,8 @@ section Floorplan). At RTL freeze the outline script measures 6,506 um2 of
 cells (every flop at the area of its scan flop) and 28,090 um2 of macros, which
 at 48% fix a core of 381.35 x 189.00 um (72,075 um2) inside a die of 385.67 x
 193.32 um (74,557 um2). The abstract gives this outline (SIZE 385.668 BY
-193.32), within the specification's die area of 74,560 um2. The final database
-of run signoff-r1 has the same outline.
+193.32), within the specification's die area of 74,560 um2. The final databases
+of runs signoff-r1 and signoff-r5 have the same outline.
 
 Each slice takes a slot of exactly this outline in the slice row, in
 orientation R0, so that the payload pins face the parser to the south and the
@@ -92,7 +93,7 @@ from. Every pin of the abstract is checked against the database shape by shape.
 
 .. begin generated pins, scripts/doc_tables.py
 
-Pin positions of the final database of run signoff-r1, 2,482 signal pins. A bus
+Pin positions of the final database of run signoff-r5, 2,482 signal pins. A bus
 is given as runs of consecutive bits, from the first bit named to the last, with the
 mean pitch. Positions are pin centers in um from the die's lower left corner.
 
@@ -315,16 +316,16 @@ The port budgets count from the mean ``core_clk`` arrival at the slice's flops,
 and from the mean ``ring_clk`` arrival for the ring ports. The chip top
 balances its tree so that the neighbours' port registers see their clock at
 that arrival, which the table gives at each corner. The specification holds the
-slice's port registers within 30 ps of the mean. In run signoff-r1 every
-group meets this. The descriptor registers lie within 8.4 ps of the mean at FF
-and 16.4 ps at SS, the verdict registers within 10.1 and 6.2 ps, the
-``payload_in`` registers within 10.5 and 21.0 ps and the ``payload_out``
-registers within 17.0 and 22.8 ps (own clock report). Signoff's port skew is
-22.8 ps at SS against the 41.65 ps that it allows.
+slice's port registers within 30 ps of the mean. In run signoff-r5 every
+group meets this. The descriptor registers lie within 12.1 ps of the mean at FF
+and 18.4 ps at SS, the verdict registers within 13.0 and 7.3 ps, the
+``payload_in`` registers within 11.9 and 17.5 ps and the ``payload_out``
+registers within 14.6 and 21.4 ps (own clock report). Signoff's port skew is
+21.4 ps at SS against the 41.65 ps that it allows.
 
 .. begin generated insertion, scripts/doc_tables.py
 
-Clock insertion delay of the final database of run signoff-r1, with signoff's
+Clock insertion delay of the final database of run signoff-r5, with signoff's
 extraction, from the clock pin to the flops' clock pins, in ps: the mean, and in
 parentheses the earliest and the latest flop.
 
@@ -343,93 +344,93 @@ parentheses the earliest and the latest flop.
      -
      - every flop
      - 11,389
-     - 472.5 (441.9 to 528.5)
-     - 359.5 (338.8 to 408.5)
-     - 295.7 (280.1 to 342.6)
+     - 456.8 (431.2 to 515.5)
+     - 344.4 (329.1 to 386.8)
+     - 280.9 (268.9 to 313.3)
    * - ``ring_clk``
      -
      - every flop
      - 610
-     - 180.9 (167.3 to 222.7)
-     - 135.7 (125.3 to 165.8)
-     - 110.9 (102.1 to 134.5)
+     - 177.6 (164.2 to 221.4)
+     - 132.6 (122.2 to 164.6)
+     - 107.9 (99.0 to 133.5)
    * - ``core_clk``
      - west
      - ``desc_*``
      - 100
-     - 469.7 (455.9 to 481.4)
-     - 355.0 (353.2 to 366.8)
-     - 291.0 (289.0 to 304.1)
+     - 448.3 (446.5 to 475.1)
+     - 337.9 (336.0 to 358.8)
+     - 275.6 (273.6 to 292.9)
    * - ``core_clk``
      - east
      - ``verd_*``
      - 142
-     - 469.4 (466.1 to 472.7)
-     - 362.5 (359.6 to 366.2)
-     - 301.6 (298.9 to 305.8)
+     - 457.8 (450.5 to 464.0)
+     - 350.7 (344.2 to 355.6)
+     - 289.6 (283.6 to 293.9)
    * - ``core_clk``
      - south
      - ``payload_in_*``
      - 1,089
-     - 474.9 (460.6 to 493.5)
-     - 360.9 (351.1 to 370.4)
-     - 296.7 (288.1 to 306.2)
+     - 459.7 (439.5 to 474.3)
+     - 347.2 (333.5 to 358.6)
+     - 283.0 (271.9 to 292.8)
    * - ``core_clk``
      - north
      - ``payload_out_*``
      - 1,089
-     - 474.6 (460.4 to 495.3)
-     - 360.9 (351.4 to 377.5)
-     - 296.9 (288.6 to 312.7)
+     - 459.6 (439.4 to 478.2)
+     - 347.3 (332.7 to 360.6)
+     - 283.3 (271.4 to 295.5)
    * - ``core_clk``
      - west
      - ``scan_in[0:14]``
      - 15
-     - 469.2 (463.8 to 478.7)
-     - 354.6 (350.2 to 362.2)
-     - 290.6 (285.2 to 297.0)
+     - 450.9 (442.9 to 469.3)
+     - 339.3 (335.1 to 351.2)
+     - 276.4 (273.9 to 285.1)
    * - ``core_clk``
      - east
      - ``scan_out[0:14]``
      - 15
-     - 465.4 (460.5 to 478.9)
-     - 358.0 (354.9 to 363.8)
-     - 296.7 (294.0 to 300.9)
+     - 448.0 (441.6 to 466.1)
+     - 341.0 (336.2 to 353.2)
+     - 280.2 (275.8 to 292.1)
    * - ``ring_clk``
      - west
      - ``ring_in_*``
      - 49
-     - 169.0 (167.3 to 184.5)
-     - 127.0 (125.3 to 141.3)
-     - 103.7 (102.1 to 117.2)
+     - 165.9 (164.2 to 183.3)
+     - 124.0 (122.2 to 140.1)
+     - 100.9 (99.0 to 115.8)
    * - ``ring_clk``
      - east
      - ``ring_out_*``
      - 49
-     - 169.8 (168.4 to 184.7)
-     - 127.4 (126.1 to 141.6)
-     - 103.9 (102.6 to 117.4)
+     - 167.2 (165.9 to 183.5)
+     - 124.9 (123.6 to 140.3)
+     - 101.6 (100.4 to 116.0)
    * - ``ring_clk``
      - west
      - ``scan_in[15]``
      - 1
-     - 220.9 (220.9 to 220.9)
-     - 164.0 (164.0 to 164.0)
-     - 132.6 (132.6 to 132.6)
+     - 220.1 (220.1 to 220.1)
+     - 163.3 (163.3 to 163.3)
+     - 132.2 (132.2 to 132.2)
    * - ``ring_clk``
      - east
      - ``scan_out[15]``
      - 1
-     - 178.4 (178.4 to 178.4)
-     - 134.1 (134.1 to 134.1)
-     - 109.7 (109.7 to 109.7)
+     - 173.2 (173.2 to 173.2)
+     - 129.3 (129.3 to 129.3)
+     - 105.4 (105.4 to 105.4)
 
 .. end generated insertion
 
 The delays are measured from the clock pin with an ideal edge there, as the
 Liberty models see it. Signoff's mean arrival, which includes the
-``BUFx8_ASAP7_75t_R`` driver that the SDC assumes, is 484.7 ps at SS,
-366.4 ps at TT and 300.2 ps at FF for ``core_clk`` (run signoff-r1). The
+``BUFx8_ASAP7_75t_R`` driver that the SDC assumes, is 471.6 ps at SS,
+352.7 ps at TT and 286.3 ps at FF for ``core_clk`` (run signoff-r5). The
 Liberty models also give the insertion delay of each clock pin as its
 ``min_clock_tree_path`` and ``max_clock_tree_path``.
 
@@ -562,7 +563,7 @@ bank's macro to x5 and times each stage, with signoff's extraction.
 
 .. begin generated latency, scripts/doc_tables.py
 
-Bank read latency of the final database of run signoff-r1, from the crossbar input
+Bank read latency of the final database of run signoff-r5, from the crossbar input
 register to the merge input register, with the worst slack of its stages (setup at SS,
 hold at FF, signoff's extraction).
 
@@ -576,84 +577,84 @@ hold at FF, signoff's extraction).
      - Worst hold slack at FF (ps)
    * - 0
      - 6
-     - +90.2
-     - +12.6
+     - +105.7
+     - +8.3
    * - 1
      - 6
-     - +120.0
-     - +12.6
+     - +116.1
+     - +8.3
    * - 2
      - 6
-     - +97.0
-     - +12.6
+     - +113.0
+     - +8.3
    * - 3
      - 6
-     - +102.6
-     - +12.6
+     - +120.6
+     - +8.3
    * - 4
      - 6
-     - +136.1
-     - +9.8
+     - +153.7
+     - +8.3
    * - 5
      - 6
-     - +92.6
-     - +6.5
+     - +95.4
+     - +8.3
    * - 6
      - 6
-     - +144.8
-     - +12.6
+     - +176.6
+     - +8.3
    * - 7
      - 6
-     - +112.8
-     - +12.6
+     - +137.4
+     - +8.3
    * - 8
      - 6
-     - +166.5
-     - +12.1
+     - +167.7
+     - +8.3
    * - 9
      - 6
-     - +120.0
-     - +11.1
+     - +163.9
+     - +8.3
    * - 10
      - 6
-     - +181.9
-     - +3.9
+     - +194.2
+     - +6.5
    * - 11
      - 6
-     - +154.3
-     - +7.7
+     - +161.9
+     - +8.3
    * - 12
      - 6
-     - +176.7
-     - −2.0
+     - +188.6
+     - +8.3
    * - 13
      - 6
-     - +123.8
-     - +2.7
+     - +154.2
+     - +8.3
    * - 14
      - 6
-     - +96.7
-     - +5.4
+     - +113.9
+     - +8.3
    * - 15
      - 6
-     - +142.7
-     - +4.2
+     - +150.6
+     - +8.3
    * - 16
      - 6
-     - +103.6
-     - +10.6
+     - +71.7
+     - +8.3
    * - 17
      - 6
-     - +65.3
-     - +3.6
+     - +94.1
+     - +8.3
    * - 18
      - 6
-     - +61.0
-     - +2.0
+     - +76.5
+     - +7.9
    * - 19
      - 6
-     - +110.9
-     - +5.1
+     - +55.3
+     - +8.3
 
 .. end generated latency
 
@@ -689,7 +690,7 @@ scanned.
 
 .. begin generated scan, scripts/doc_tables.py
 
-Scan chains of the final database of run signoff-r1, as stitched after global
+Scan chains of the final database of run signoff-r5, as stitched after global
 placement and reordered after the clock tree.
 
 .. list-table::
@@ -815,7 +816,8 @@ Views
 
 ``make views`` builds the views from the final database of ``make signoff``
 and signoff's extraction of it, into ``build/views``, and checks them. The
-views of run signoff-r1 pass every check below.
+views of run signoff-r5 pass every check below, as did those of run
+signoff-r1.
 
 .. list-table::
    :header-rows: 1

@@ -314,9 +314,13 @@ without supply pins, the SPEF of each corner from the extraction that signoff
 timed, and the SDC of `func` and `shift`. It checks that every view names the
 ports of the RTL top, that the abstract's size is the outline, and that the
 pin, insertion delay, bank latency and scan tables in doc/integration.rst are
-those of the database. For release 1.0 the views of run signoff-r1 were built
-in the clean checkout of `eab3f50` and passed every check, and `make
-views-selftest` saw each check fail on its bad input. The views are build
+those of the database. The views of run signoff-r5 were built in its clean
+checkout of `2f088ad` (`make views VIEWS_RUN=signoff-r5`, after `make
+doc-tables VIEWS_RUN=signoff-r5` wrote the generated tables of
+doc/integration.rst from its database) and passed every check; `make
+views-selftest` was not run on them. For release 1.0 the views of run
+signoff-r1 were built in the clean checkout of `eab3f50` and passed every
+check, and `make views-selftest` saw each check fail on its bad input. The views are build
 outputs and are not committed.
 
 ## Repository
