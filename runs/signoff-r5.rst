@@ -59,6 +59,13 @@ outside the project tree; ``signoff lock`` in the project tree gave ``LOCK
 PASS`` on the same limits. runs/signoff.csv holds this run's 15 figures
 (written by ``--record``).
 
+Release bars: ``signoff run signoff/srt_slice.toml -D variant=base -j 12
+--release --out <a folder of its own>`` in the same clone right after the
+run, on the same database::
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS srt_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
 Own checks (``make signoff-own``, signoff's SPEF of each corner)::
 
    SCAN SHIFT PASS: 16 chains, 11999 flops

@@ -35,6 +35,12 @@ runs/signoff-r5.rst. The lock check is not applicable in a clone outside the
 project tree; `signoff lock` in the project tree passes, and CI runs it on
 every landing.
 
+`signoff run signoff/srt_slice.toml --release` on the same database and
+build folder, right after the run (its own `--out`), applied the release bars
+and gave **SIGNOFF PASS** as well: 28 checks passed, the record check among
+them (runs/signoff.csv as written by the run), with lock, frozen, antenna,
+rebuilt, levels and faults not applicable.
+
 What made the difference since run signoff-r2 (`ac62090`, SIGNOFF FAIL):
 
 - Tree step: each payload row is driven in two halves by two buffers (the
@@ -196,7 +202,6 @@ Left open, outside the sign-off's bars:
 - The ECO stage passes over a line of its timing sessions that it does not
   know instead of stopping on it (the sessions write only the four kinds it
   reads); it has no bad-input test of its own.
-- `signoff run --release` on this run's database: see runs/signoff-r5.rst.
 
 Earlier full sign-offs: run signoff-r2 (commit `ac62090`) missed hold by
 1.96 ps on 5 payload inputs, slew on 2 pins, clock slew on segment 6's
