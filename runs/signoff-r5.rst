@@ -15,11 +15,11 @@ tree its routed result would have been this run's before the ECO stage.
 Verdict
 -------
 
-The tool's lines::
+The tool's lines (the lock line paraphrased)::
 
    N/A   frozen       the configuration freezes nothing
    N/A   rebuilt      no [[rebuilt]] view is listed
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         (no locked limits beside the clone, so nothing was compared)
    N/A   antenna      the kit has no antenna rules
    PASS  size         2 of 2 items passed, 33 s
    PASS  structure    7 of 7 items passed, 36 s
