@@ -31,8 +31,9 @@ record not applicable, each with its reason), signoff/pending was empty, and
 every own check passed: scan shift through all 16 chains, the four-state
 run, the layout report, the clock report at SS and FF and bank latency.
 runs/signoff.csv holds this run's figures, and the record is
-runs/signoff-r5.rst. The lock check is not applicable in a clone outside the
-project tree; `signoff lock` in the project tree passes, and CI runs it on
+runs/signoff-r5.rst. The commits after `2f088ad` change only the docs, the
+run records and the default run name of `make views`. The lock check is not
+applicable in a clone outside the project tree; `signoff lock` in the project tree passes, and CI runs it on
 every landing.
 
 `signoff run signoff/srt_slice.toml --release` on the same database and
@@ -201,7 +202,13 @@ Left open, outside the sign-off's bars:
   report.
 - The ECO stage passes over a line of its timing sessions that it does not
   know instead of stopping on it (the sessions write only the four kinds it
-  reads); it has no bad-input test of its own.
+  reads); it has no bad-input test of its own, and its guard on the count of
+  nets without wires has not been seen to fail, since a flavour swap cannot
+  take a net's wires.
+- The clock figures of run signoff-r5 at the tree step and at global route
+  (runs/signoff-r5.rst) come from a working copy of the own clock report
+  that estimates parasitics, kept outside the repository; the final
+  database's figures come from `make own-clock` in the run.
 
 Earlier full sign-offs: run signoff-r2 (commit `ac62090`) missed hold by
 1.96 ps on 5 payload inputs, slew on 2 pins, clock slew on segment 6's
