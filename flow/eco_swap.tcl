@@ -16,14 +16,32 @@
 # A cell is moved one way only. The rounds end when nothing is under its goal, when nothing
 # can be swapped, or after ECO_SWAP_ROUNDS. No wire changes: the stage fails if the count of
 # nets without wires changes. Figures go to the log and to $REPORTS_DIR/eco_swap.rpt.
+#
+# The stage stops with an error where it cannot judge: a timing session that writes nothing,
+# a line of a session's output that it does not parse, a chosen cell that the database will
+# not swap, or a change in the count of nets without wires. Each of these is seen to fail once
+# on a bad input by 'make eco-swap-selftest', which uses the settings below that the flow
+# leaves at their defaults:
+#   ECO_SWAP_SESSION      the timing session script (default flow/eco_swap_sta.tcl)
+#   ECO_SWAP_CONSTRAINTS  the folder with func.sdc and shift.sdc (default constraints/)
+#   ECO_SWAP_AFTER        a script sourced after the last round, before the second count of
+#                         nets without wires (default none)
 
 # The hook runs inside a procedure of the flow, so the names the procedures below read are
 # made global first.
 global eco_start eco_dir eco_root eco_work eco_report eco_block eco_db hold_goal setup_goal \
-  slew_goal threads corners modes flavours
+  slew_goal threads corners modes flavours eco_session eco_constraints
 set eco_start [clock seconds]
 set eco_dir [file dirname [file normalize [info script]]]
 set eco_root [file dirname $eco_dir]
+set eco_session $eco_dir/eco_swap_sta.tcl
+if {[info exists ::env(ECO_SWAP_SESSION)] && $::env(ECO_SWAP_SESSION) ne ""} {
+  set eco_session [file normalize $::env(ECO_SWAP_SESSION)]
+}
+set eco_constraints $eco_root/constraints
+if {[info exists ::env(ECO_SWAP_CONSTRAINTS)] && $::env(ECO_SWAP_CONSTRAINTS) ne ""} {
+  set eco_constraints [file normalize $::env(ECO_SWAP_CONSTRAINTS)]
+}
 set eco_work $::env(OBJECTS_DIR)/eco_swap
 file mkdir $eco_work
 set eco_report [open $::env(REPORTS_DIR)/eco_swap.rpt w]
@@ -86,7 +104,7 @@ if {![file exists $eco_work/routed.spef]} {
 eco_log "extraction [expr {[clock seconds] - $eco_start}] s"
 
 proc eco_time {round odb} {
-  global eco_work eco_dir eco_root corners modes hold_goal setup_goal slew_goal threads
+  global eco_work eco_session eco_constraints corners modes hold_goal setup_goal slew_goal threads
   set jobs {}
   set per_job [expr {max(1, $threads / ([llength $corners] * [llength $modes]))}]
   foreach corner $corners {
@@ -95,8 +113,8 @@ proc eco_time {round odb} {
       file delete $out
       lappend jobs "ECO_DB=$odb ECO_SPEF=$eco_work/routed.spef ECO_CORNER=$corner ECO_MODE=$mode\
         ECO_OUT=$out ECO_HOLD_GOAL=$hold_goal ECO_SETUP_GOAL=$setup_goal ECO_SLEW_GOAL=$slew_goal\
-        ECO_CONSTRAINTS=$eco_root/constraints openroad -no_init -no_splash -threads $per_job -exit\
-        $eco_dir/eco_swap_sta.tcl > $eco_work/r${round}_${corner}_${mode}.log 2>&1 &"
+        ECO_CONSTRAINTS=$eco_constraints openroad -no_init -no_splash -threads $per_job -exit\
+        $eco_session > $eco_work/r${round}_${corner}_${mode}.log 2>&1 &"
     }
   }
   exec bash -c "[join $jobs \n]\nwait"
@@ -112,6 +130,40 @@ proc eco_time {round odb} {
     }
   }
   return $result
+}
+
+# One line of a session's output, checked field by field; anything else stops the stage.
+proc eco_number {value} {
+  return [expr {[string is double -strict $value] && $value eq [string trim $value]}]
+}
+
+proc eco_parse {view file number line log} {
+  set where "line $number of the timing session $view ($file, log $log): $line"
+  if {[catch {llength $line} count]} {
+    error "eco_swap: unparsed $where"
+  }
+  set kind [lindex $line 0]
+  set ok 0
+  switch -- $kind {
+    worst {
+      set ok [expr {$count == 3 && [eco_number [lindex $line 1]] && [eco_number [lindex $line 2]]}]
+    }
+    inst {
+      set ok [expr {$count == 4 && [lindex $line 1] ne "" && [eco_number [lindex $line 2]] &&
+        [eco_number [lindex $line 3]]}]
+    }
+    path {
+      set ok [expr {$count == 5 && [lindex $line 1] in {hold setup} && [eco_number [lindex $line 2]] &&
+        [lindex $line 3] ne "" && ![catch {llength [lindex $line 4]}]}]
+    }
+    slew {
+      set ok [expr {$count == 4 && [lindex $line 1] ne "" && [eco_number [lindex $line 2]]}]
+    }
+  }
+  if {!$ok} {
+    error "eco_swap: unparsed $where"
+  }
+  return $line
 }
 
 proc eco_flavour {master} {
@@ -163,7 +215,7 @@ proc eco_choose {name step reason} {
   }
   set inst [eco_find_inst $name]
   if {$inst eq "NULL"} {
-    return 0
+    error "eco_swap: the timing sessions name the cell $name, which the database does not have"
   }
   set target [eco_next [[$inst getMaster] getName] $step]
   if {$target eq ""} {
@@ -189,10 +241,15 @@ for {set round 1} {$round <= $rounds + 1} {incr round} {
   set worst_line {}
   dict for {view file} $files {
     set fd [open $file]
+    set number 0
+    set worst_lines 0
     while {[gets $fd line] >= 0} {
+      incr number
+      eco_parse $view $file $number $line [file rootname $file].log
       switch -- [lindex $line 0] {
         worst {
           lappend worst_line "$view setup [lindex $line 1] hold [lindex $line 2]"
+          incr worst_lines
         }
         inst {
           lassign $line - name setup hold
@@ -221,6 +278,10 @@ for {set round 1} {$round <= $rounds + 1} {incr round} {
       }
     }
     close $fd
+    if {$worst_lines != 1} {
+      error "eco_swap: the timing session $view gave $worst_lines lines of worst slack, not one\
+        ($file, log [file rootname $file].log)"
+    }
   }
   foreach line $worst_line {
     eco_log "round $round: $line"
@@ -299,8 +360,8 @@ for {set round 1} {$round <= $rounds + 1} {incr round} {
     lassign $v step target reason
     set inst [eco_find_inst $name]
     set from [[$inst getMaster] getName]
-    if {![$inst swapMaster [$eco_db findMaster $target]]} {
-      error "eco_swap: $name could not be swapped from $from to $target"
+    if {[catch {$inst swapMaster [$eco_db findMaster $target]} swapped] || !$swapped} {
+      error "eco_swap: $name could not be swapped from $from to $target ($swapped)"
     }
     dict set moved $name $step
     incr swaps_total
@@ -308,6 +369,10 @@ for {set round 1} {$round <= $rounds + 1} {incr round} {
   }
 }
 
+if {[info exists ::env(ECO_SWAP_AFTER)] && $::env(ECO_SWAP_AFTER) ne ""} {
+  eco_log "sourcing $::env(ECO_SWAP_AFTER)"
+  source $::env(ECO_SWAP_AFTER)
+}
 set unrouted_after [eco_unrouted $eco_block]
 eco_log "[dict size $moved] cells swapped in $swaps_total swaps, [expr {[clock seconds] - $eco_start}] s"
 close $eco_report

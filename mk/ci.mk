@@ -15,7 +15,7 @@ ci-cases: cases
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
-ci-flow: flow-ci check-floorplan-selftest scan-sim scan-selftest
+ci-flow: flow-ci check-floorplan-selftest scan-sim scan-selftest eco-swap-selftest
 
 ci-early: ci-flow
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(FLOW_RESULTS)/3_place.odb --out build/signoff/early

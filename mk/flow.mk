@@ -13,7 +13,7 @@ ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=
 OPENROAD_CHECK = openroad -no_init -no_splash -threads $(THREADS) -exit
 
 .PHONY: synth floorplan place cts route finish flow-ci flow-check check-floorplan check-floorplan-selftest \
-  eco-selftest
+  eco-selftest eco-swap-selftest
 
 synth:
 	$(ORFS) synth
@@ -77,3 +77,42 @@ eco-selftest:
 	fi
 	grep -q "eco: the routed database has 1 nets without wires" $(FLOW_WORK)/selftest/eco.log
 	echo "the ECO stage failed the database with an unrouted net as it should"
+
+# The VT-swap ECO (flow/eco_swap.tcl) on the platform's gcd design, routed with all three
+# flavours so that it fits in CI. A setup goal above every slack forces swaps, which must pass;
+# then each guard must stop the stage once on its bad input (scripts/eco_swap_break.tcl).
+ESW_WORK := $(FLOW_WORK)/eco_swap_selftest
+ESW_RESULTS := $(ESW_WORK)/gcd/results/asap7/gcd/base
+ESW_BREAK := $(CURDIR)/scripts/eco_swap_break.tcl
+ESW_STAGE = env OBJECTS_DIR=$(ESW_WORK)/$(1) REPORTS_DIR=$(ESW_WORK)/$(1) \
+  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+  ECO_HOLD_GOAL=2 ECO_SETUP_GOAL=1000 ECO_SLEW_GOAL=310 ECO_SETUP_ROOM=30 ECO_HOLD_ROOM=12 \
+  ECO_SWAP_ROUNDS=2 ECO_SWAP_CONSTRAINTS=$(ESW_WORK)/constraints ECO_SWAP_DB=$(2) $(3) \
+  $(OPENROAD_CHECK) scripts/eco_swap_run.tcl > $(ESW_WORK)/$(1).log 2>&1
+
+eco-swap-selftest:
+	rm -rf $(ESW_WORK)
+	mkdir -p $(ESW_WORK)/constraints $(ESW_WORK)/good $(ESW_WORK)/line $(ESW_WORK)/silent \
+	  $(ESW_WORK)/dont_touch $(ESW_WORK)/unroute
+	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_HOME)/designs/asap7/gcd/config.mk WORK_HOME=$(ESW_WORK)/gcd \
+	  NUM_CORES=$(THREADS) ASAP7_USE_VT="LVT RVT SLVT" route > $(ESW_WORK)/gcd.log 2>&1
+	cp $(ESW_RESULTS)/5_route.sdc $(ESW_WORK)/constraints/func.sdc
+	cp $(ESW_RESULTS)/5_route.sdc $(ESW_WORK)/constraints/shift.sdc
+
+	$(call ESW_STAGE,good,$(ESW_RESULTS)/5_route.odb,)
+	grep -q "^  swap " $(ESW_WORK)/good/eco_swap.rpt
+
+	! $(call ESW_STAGE,line,$(ESW_RESULTS)/5_route.odb,ECO_SWAP_BREAK=line ECO_SWAP_SESSION=$(ESW_BREAK))
+	grep -q "eco_swap: unparsed line .* of the timing session" $(ESW_WORK)/line.log
+
+	! $(call ESW_STAGE,silent,$(ESW_RESULTS)/5_route.odb,ECO_SWAP_BREAK=silent ECO_SWAP_SESSION=$(ESW_BREAK))
+	grep -q "eco_swap: the timing session .* wrote nothing" $(ESW_WORK)/silent.log
+
+	ECO_SWAP_BREAK=dont_touch GOOD_DB=$(ESW_RESULTS)/5_route.odb BAD_DB=$(ESW_WORK)/dont_touch.odb \
+	  $(OPENROAD_CHECK) scripts/eco_swap_break.tcl > $(ESW_WORK)/break_dont_touch.log 2>&1
+	! $(call ESW_STAGE,dont_touch,$(ESW_WORK)/dont_touch.odb,)
+	grep -q "eco_swap: .* could not be swapped" $(ESW_WORK)/dont_touch.log
+
+	! $(call ESW_STAGE,unroute,$(ESW_RESULTS)/5_route.odb,ECO_SWAP_BREAK=unroute ECO_SWAP_AFTER=$(ESW_BREAK))
+	grep -q "eco_swap: nets without wires went from" $(ESW_WORK)/unroute.log
+	echo "the VT-swap ECO passed its good input and stopped on each bad one as it should"

@@ -17,7 +17,8 @@ OWN_SELFTEST_CTS_DB ?= $(OWN_RESULTS)/4_cts.odb
 
 OWN_OPENROAD = timeout 3600 openroad -no_init -no_splash -threads $(THREADS) -exit
 
-.PHONY: own-checks own-four-state own-layout own-clock own-latency own-checks-selftest power-sources
+.PHONY: own-checks own-four-state own-layout own-clock own-clock-stages own-latency own-checks-selftest \
+  power-sources
 
 # Every check runs even when an earlier one fails, so that each miss is listed.
 own-checks:
@@ -47,6 +48,28 @@ own-clock:
 	  CLOCK_DB=$(OWN_CLOCK_DB) CLOCK_SDC=$(OWN_SDC) CLOCK_CORNER=$$corner CLOCK_SPEF=$$spef \
 	    $(OWN_OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(OWN_WORK)/clock_$$corner.log; \
 	  [ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
+	done; \
+	exit $$status
+
+# The clock report at the tree step (4_cts, parasitics estimated from placement) and after
+# global route (5_1_grt, estimated from its routes), both corners, for the run record's columns
+# beside the final database's figures. make signoff runs it on the run's own databases.
+OWN_STAGE_CTS_DB ?= $(OWN_RESULTS)/4_cts.odb
+OWN_STAGE_GRT_DB ?= $(OWN_RESULTS)/5_1_grt.odb
+
+own-clock-stages:
+	mkdir -p $(OWN_WORK)
+	status=0; \
+	for stage in cts grt; do \
+	  db=$$([ $$stage = cts ] && echo "$(OWN_STAGE_CTS_DB)" || echo "$(OWN_STAGE_GRT_DB)"); \
+	  est=$$([ $$stage = cts ] && echo placement || echo global_routing); \
+	  for corner in slow fast; do \
+	    CLOCK_DB=$$db CLOCK_SDC=$(OWN_SDC) CLOCK_CORNER=$$corner CLOCK_SPEF= CLOCK_EST=$$est \
+	      $(OWN_OPENROAD) scripts/clock_report.tcl > $(OWN_WORK)/clock_$${stage}_$$corner.log 2>&1; \
+	    rc=$$?; \
+	    grep -h "^clock report\|^PASS\|^FAIL" $(OWN_WORK)/clock_$${stage}_$$corner.log; \
+	    [ $$rc -eq 0 ] || { echo "own-clock-stages: $$stage $$corner failed (rc $$rc)"; status=1; }; \
+	  done; \
 	done; \
 	exit $$status
 
@@ -91,6 +114,9 @@ own-checks-selftest:
 	! CLOCK_DB=$(OWN_BAD)/sram_clock.odb CLOCK_SDC=$(OWN_SDC) CLOCK_CORNER=fast \
 	  $(OWN_OPENROAD) scripts/clock_report.tcl > $(OWN_BAD)/clock_sram.log 2>&1
 	grep -q "^FAIL bank 0: SRAM clock lead" $(OWN_BAD)/clock_sram.log
+	! CLOCK_DB=$(OWN_SELFTEST_CTS_DB) CLOCK_SDC=$(OWN_SDC) CLOCK_CORNER=fast CLOCK_EST=routed \
+	  $(OWN_OPENROAD) scripts/clock_report.tcl > $(OWN_BAD)/clock_estimate.log 2>&1
+	grep -q "CLOCK_EST is 'routed'" $(OWN_BAD)/clock_estimate.log
 
 	# latency: one more register stage ahead of bank 0
 	GOOD_DB=$(OWN_SELFTEST_PLACED_DB) BAD_DB=$(OWN_BAD)/bank_stage.odb BREAK=bank_stage $(OWN_BREAK) > $(OWN_BAD)/break_bank_stage.log 2>&1

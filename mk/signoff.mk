@@ -38,4 +38,5 @@ signoff-own: $(SIGNOFF_NETLIST)
 	$(MAKE) --no-print-directory own-checks OWN_DB=$(SIGNOFF_FINAL) \
 	  OWN_SPEF_SLOW=$(wildcard $(CURDIR)/$(SIGNOFF_OUT)/parasitics/SS*.spef) \
 	  OWN_SPEF_FAST=$(wildcard $(CURDIR)/$(SIGNOFF_OUT)/parasitics/FF*.spef) || failed="$$failed own-checks"; \
+	$(MAKE) --no-print-directory own-clock-stages || failed="$$failed own-clock-stages"; \
 	if [ -n "$$failed" ]; then echo "signoff-own FAILED:$$failed"; exit 1; fi

@@ -22,12 +22,28 @@ read_db $::env(CLOCK_DB)
 set ::clock_tree_built 1
 read_sdc $sdc
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+# Parasitics: the SPEF in CLOCK_SPEF (a routed database), or else an estimate chosen by
+# CLOCK_EST: placement (the default, for a clock-tree database; clock wires as the tree step
+# estimates them, routed on M4 to M7) or global_routing (a database after global route, from
+# the routes it holds).
+set estimate placement
+if {[info exists ::env(CLOCK_EST)] && $::env(CLOCK_EST) ne ""} {
+  set estimate $::env(CLOCK_EST)
+}
+if {$estimate ni {placement global_routing}} {
+  error "CLOCK_EST is '$estimate'; it must be placement or global_routing"
+}
 if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
   read_spef $::env(CLOCK_SPEF)
-} else {
-  # clock wires as the tree step estimates them (routed on M4 to M7)
+  set parasitics "parasitics [file tail $::env(CLOCK_SPEF)]"
+} elseif {$estimate eq "placement"} {
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement
+  set parasitics "parasitics estimated from placement"
+} else {
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -global_routing
+  set parasitics "parasitics estimated from global routing"
 }
 set block [ord::get_db_block]
 
@@ -68,7 +84,7 @@ foreach cell [all_registers -edge_triggered -cells] {
   }
 }
 
-puts "clock report, corner $corner ($corner_lib), [file tail $sdc], [file tail $::env(CLOCK_DB)]"
+puts "clock report, corner $corner ($corner_lib), [file tail $sdc], [file tail $::env(CLOCK_DB)], $parasitics"
 
 # insertion delay and skew
 puts ""
