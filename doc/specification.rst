@@ -1135,3 +1135,63 @@ behavioural model of the macro.
 
 The results of these runs, and every measured figure of the layout, are
 recorded in ``runs/``.
+
+Mutant survivors and unreached points
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mutant check runs the top-level testbench alone, on a flattened copy of
+the RTL, and that testbench sees the design only at its ports. Four mutants of
+the default draw survive it. No RTL is changed to remove one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 30 28
+
+   * - Mutant
+     - Change
+     - Why the top-level testbench misses it
+     - Covered by
+   * - 2 (all)
+     - in counter 1 (hole filled), bit 5 of segment 1 inverted where its full flag is set, so segment 2 steps after 0xFFDF instead of 0xFFFF
+     - its first wrong step needs about 4.3·10\ :sup:`9` verdicts of one kind, and the counters have no other way in
+     - ``make classifier-test``, which deposits counts just below each carry; ``make classifier-selftest`` makes this mutant in a copy of the classifier and sees it fail
+   * - 101 (control)
+     - in counter 0 (in order), ``segment_step[2]`` stuck at 0, so bit 32 never sets
+     - its first wrong step needs 2\ :sup:`32` verdicts
+     - as above
+   * - 12 (all)
+     - bit 5 of ``hash[8:0] ^ hash[17:9]`` in ``fold_hash`` inverted
+     - equivalent (below)
+     - nothing to catch
+   * - 109 (control)
+     - the reset of ``history_in_range`` in the tracker lost
+     - equivalent (below)
+     - nothing to catch
+
+A carry into bit 32 comes after 2\ :sup:`32` events, 3.6 s of core time. The mutant
+runs simulate about 44 us of core time a second, so one such run would take
+about 23 hours against the 40 s that signoff allows all runs together.
+
+The folded hash is used in exactly two ways. It is stored as ``last_hash`` when
+a segment is accepted, and it is compared for equality with the stored value
+of an open record, which an accepted segment wrote through the same function.
+Inverting one bit of every fold changes the stored values but no comparison
+between them, so no verdict changes. The prover cannot show this, because it cuts
+out the SRAM macros and takes their read data as free.
+
+Every use of ``history_in_range[k]`` in the tracker is ANDed with
+``history_valid[k]``, which is reset and shifts in the same cycles. A stage whose
+valid bit is set holds the in-range bit that was loaded with it at issue, so
+the reset value of the in-range bits never reaches a stall, a match or a
+store load.
+
+The rtl check leaves ``u_intake.select_offset[2]`` to its random runs, and no
+test can set that bit with NB = 20. The offset is (flow mod 64) div 20, at
+most 3, plus 1 when the remainders of the upper and lower flow bits wrap. An
+offset of 3 needs flow mod 64 from 60 to 63, whose remainders mod 20 are 0 to
+3, and the upper bits give a remainder of (64·(flow div 64)) mod 20, a
+multiple of 4 up to 16. The sum is at most 19, so it never wraps there, and
+the offset never exceeds 3 for any of the 8,192 flow indexes. The bit is used
+with NB = 14 and 18. The intake unit testbench sends every flow index through
+the bank select and checks each entry, so the logic in front of the bit sees
+all of its inputs.

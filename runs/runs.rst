@@ -491,3 +491,77 @@ run is described in the record named in the first column.
      - 0
      - 0 (signoff drc)
      - 36,346
+
+Sign-off history
+----------------
+
+Each ``make signoff`` from a clean checkout, with its commit and result. The
+record of each run gives its figures, causes and picture.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - Run
+     - Commit
+     - Result
+   * - full-pass-base
+     - ``101fc4a``
+     - missed setup by 265.4 ps, hold by 96.8 ps, IR drop, slew on 518 pins
+       and routing by one short
+   * - full-pass-eco
+     - ``a3faf4e``
+     - missed setup by 70.3 ps, hold by 5.5 ps, clock slew on 217 pins, port
+       skew and the SRAM lead
+   * - signoff-i5
+     - ``3a1d8d7``
+     - missed setup by 34.7 ps, hold by 30.9 ps and clock slew on 41 pins
+   * - signoff-r1 (release 1.0)
+     - ``eab3f50``
+     - SIGNOFF FAIL: setup −21.1 ps at SS on five stage-1 payload gate
+       enables, hold −6.3 ps at FF on 123 endpoints (121 of them SRAM write
+       data of banks 16 and 18), slew on 2 pins, payload row skew 10.0 ps at
+       FF (own clock report)
+   * - signoff-r2
+     - ``ac62090``
+     - SIGNOFF FAIL: hold −1.96 ps on 5 payload inputs, slew on 2 pins, clock
+       slew on segment 6's stage-2 row, the payload row skew of segment 6 and
+       the SRAM lead of bank 13
+   * - signoff-r4
+     - ``c504fc4``
+     - stopped during its tree step, once the VT-swap ECO had passed
+       signoff's slack, electrical, equiv, drc and lvs on variant r3c's
+       routed database (run eco-swap); no record of its own
+   * - signoff-r5
+     - ``2f088ad``
+     - SIGNOFF PASS, every own check passed; ``signoff run --release``
+       passed on its database
+
+Between release 1.0 and run signoff-r2 the tree step gained the payload gates
+(run tree-r3) and the per-register payload bits (run tree-r2), the row net
+under each payload gate took the default routing rule, and global route
+gained the SRAM-input hold step (run grt-r2d) and the data-port hold step
+ahead of the hold repair (runs grt-r2f and grt-r2h). Run route-r2d signed off
+one detailed route with these steps (not a ``make signoff``); its misses are
+in its record.
+
+Between runs signoff-r2 and signoff-r5:
+
+- Tree step: each payload row is driven in two halves by two buffers, which
+  took the worst clock slew from 60.9 ps at TT (segment 6's stage-2 row) to
+  31.7 ps, and the SRAM pair buffers became BUFx16f with a 42 ps lead goal,
+  which took the lowest SRAM lead at FF from 24.8 to 54.7 ps (runs
+  signoff-r3 and grt-r3b).
+- Global route: six rounds of port-input hold cells against signoff's mean
+  arrival, resistance-aware routing of the critical and clock nets, a last
+  pass that repairs slew to a 30% margin and setup as well, and the
+  constraints read again on the global router's parasitics, so that the port
+  budgets count from a register at the mean arrival (variants r3c to r3f,
+  runs grt-r3b and route-r3c).
+- The VT-swap ECO on the routed database before fill (``ECO_SWAP=1``, run
+  eco-swap).
+
+The ECO before fill that routes again (``ECO_BEFORE_FILL=1``) stays off. On
+run signoff-r1's routed database (run eco-r1) each pass of its detailed route
+took 28 minutes, as long as a pass of the full route, and the first two left
+3,238 and 2,674 markers.
