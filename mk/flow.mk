@@ -41,12 +41,18 @@ flow-ci: place
 # check is left out in shift mode, where signoff times those registers itself.
 FLOW_CHECK = CONSTRAINTS_DIR=$(CURDIR)/constraints CHECK_DB=$(FLOW_RESULTS)/3_place.odb $(OPENROAD_CHECK) scripts/flow_check.tcl
 
+# the three sessions run side by side
 flow-check:
 	mkdir -p $(FLOW_WORK)/check
-	CHECK_SDC=flow/srt_slice.sdc $(FLOW_CHECK) > $(FLOW_WORK)/check/flow.log 2>&1 || (grep "^FAIL\|^pass" $(FLOW_WORK)/check/flow.log; exit 1)
-	CHECK_SDC=constraints/func.sdc CHECK_LAYOUT=0 $(FLOW_CHECK) > $(FLOW_WORK)/check/func.log 2>&1 || (grep "^FAIL\|^pass" $(FLOW_WORK)/check/func.log; exit 1)
-	CHECK_SDC=constraints/shift.sdc CHECK_ENDPOINTS=0 CHECK_LAYOUT=0 $(FLOW_CHECK) > $(FLOW_WORK)/check/shift.log 2>&1 || (grep "^FAIL\|^pass" $(FLOW_WORK)/check/shift.log; exit 1)
-	grep -h "^pass\|^FAIL" $(FLOW_WORK)/check/flow.log $(FLOW_WORK)/check/func.log $(FLOW_WORK)/check/shift.log
+	CHECK_SDC=flow/srt_slice.sdc $(FLOW_CHECK) > $(FLOW_WORK)/check/flow.log 2>&1 & flow=$$!; \
+	CHECK_SDC=constraints/func.sdc CHECK_LAYOUT=0 $(FLOW_CHECK) > $(FLOW_WORK)/check/func.log 2>&1 & func=$$!; \
+	CHECK_SDC=constraints/shift.sdc CHECK_ENDPOINTS=0 CHECK_LAYOUT=0 $(FLOW_CHECK) > $(FLOW_WORK)/check/shift.log 2>&1 & shift=$$!; \
+	status=0; \
+	wait $$flow || { echo "flow-check: flow.sdc session failed"; status=1; }; \
+	wait $$func || { echo "flow-check: func.sdc session failed"; status=1; }; \
+	wait $$shift || { echo "flow-check: shift.sdc session failed"; status=1; }; \
+	grep -h "^pass\|^FAIL" $(FLOW_WORK)/check/flow.log $(FLOW_WORK)/check/func.log $(FLOW_WORK)/check/shift.log; \
+	exit $$status
 
 check-floorplan:
 	FLOW_CONFIG=$(CURDIR)/flow/config.mk FLOOR_DB=$(FLOW_RESULTS)/3_place.odb \
