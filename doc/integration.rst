@@ -8,11 +8,12 @@ the descriptors, which enter on the west edge. The capture DMA lies to the
 north, and the capture indexer takes the verdicts on the east. The control ring
 runs from the west edge of a slice to its east edge and on to the next slice.
 
-The block is handed over as the views of section Views, and the figures below
-describe the final database of run signoff-r5 (``make signoff`` from a clean
-checkout of commit ``2f088ad``), which is signed off (SIGNOFF PASS, every own
-check passed). A figure that names run signoff-r1 comes from release 1.0's
-database (commit ``eab3f50``) and was not measured again. What is seen at the ports and registers is specified in *Creamery-SRT interface*.
+The block is handed over as the views of section Views. Every figure below
+describes the final database of run signoff-r6, ``make signoff`` from a clean
+checkout of commit ``08853e3`` (release 1.1, signed off). A figure that rests
+on the SRAM's typical-only timing or power view is an estimate and is marked
+as such. What is seen at the ports and registers is specified in
+*Creamery-SRT interface*.
 
 Outline
 -------
@@ -23,8 +24,8 @@ section Floorplan). At RTL freeze the outline script measures 6,506 um2 of
 cells (every flop at the area of its scan flop) and 28,090 um2 of macros, which
 at 48% fix a core of 381.35 x 189.00 um (72,075 um2) inside a die of 385.67 x
 193.32 um (74,557 um2). The abstract gives this outline (SIZE 385.668 BY
-193.32), within the specification's die area of 74,560 um2. The final databases
-of runs signoff-r1 and signoff-r5 have the same outline.
+193.32), within the specification's die area of 74,560 um2, and the final
+database of run signoff-r6 has this outline.
 
 Each slice takes a slot of exactly this outline in the slice row, in
 orientation R0, so that the payload pins face the parser to the south and the
@@ -93,7 +94,7 @@ from. Every pin of the abstract is checked against the database shape by shape.
 
 .. begin generated pins, scripts/doc_tables.py
 
-Pin positions of the final database of run signoff-r5, 2,482 signal pins. A bus
+Pin positions of the final database of run signoff-r6, 2,482 signal pins. A bus
 is given as runs of consecutive bits, from the first bit named to the last, with the
 mean pitch. Positions are pin centers in um from the die's lower left corner.
 
@@ -316,16 +317,16 @@ The port budgets count from the mean ``core_clk`` arrival at the slice's flops,
 and from the mean ``ring_clk`` arrival for the ring ports. The chip top
 balances its tree so that the neighbours' port registers see their clock at
 that arrival, which the table gives at each corner. The specification holds the
-slice's port registers within 30 ps of the mean. In run signoff-r5 every
-group meets this. The descriptor registers lie within 12.1 ps of the mean at FF
-and 18.4 ps at SS, the verdict registers within 13.0 and 7.3 ps, the
-``payload_in`` registers within 11.9 and 17.5 ps and the ``payload_out``
-registers within 14.6 and 21.4 ps (own clock report). Signoff's port skew is
-21.4 ps at SS against the 41.65 ps that it allows.
+slice's port registers within 30 ps of the mean. In run signoff-r6 every
+group meets this. The descriptor registers lie within 12.2 ps of the mean at FF
+and 18.3 ps at SS, the verdict registers within 12.3 and 6.9 ps, the
+``payload_in`` registers within 13.2 and 18.6 ps and the ``payload_out``
+registers within 15.3 and 21.3 ps (own clock report). Signoff's port skew is
+21.3 ps at SS against the 41.65 ps that it allows.
 
 .. begin generated insertion, scripts/doc_tables.py
 
-Clock insertion delay of the final database of run signoff-r5, with signoff's
+Clock insertion delay of the final database of run signoff-r6, with signoff's
 extraction, from the clock pin to the flops' clock pins, in ps: the mean, and in
 parentheses the earliest and the latest flop.
 
@@ -344,93 +345,93 @@ parentheses the earliest and the latest flop.
      -
      - every flop
      - 11,389
-     - 456.8 (431.2 to 515.5)
-     - 344.4 (329.1 to 386.8)
-     - 280.9 (268.9 to 313.3)
+     - 456.8 (430.1 to 515.0)
+     - 344.5 (329.3 to 387.0)
+     - 281.1 (268.9 to 313.9)
    * - ``ring_clk``
      -
      - every flop
      - 610
-     - 177.6 (164.2 to 221.4)
-     - 132.6 (122.2 to 164.6)
-     - 107.9 (99.0 to 133.5)
+     - 177.5 (164.2 to 221.2)
+     - 132.5 (122.2 to 164.5)
+     - 107.9 (99.0 to 133.4)
    * - ``core_clk``
      - west
      - ``desc_*``
      - 100
-     - 448.3 (446.5 to 475.1)
-     - 337.9 (336.0 to 358.8)
-     - 275.6 (273.6 to 292.9)
+     - 448.0 (446.2 to 475.1)
+     - 337.6 (335.7 to 359.0)
+     - 275.3 (273.4 to 293.3)
    * - ``core_clk``
      - east
      - ``verd_*``
      - 142
-     - 457.8 (450.5 to 464.0)
-     - 350.7 (344.2 to 355.6)
-     - 289.6 (283.6 to 293.9)
+     - 457.1 (449.8 to 463.4)
+     - 350.1 (343.7 to 355.0)
+     - 289.1 (283.3 to 293.3)
    * - ``core_clk``
      - south
      - ``payload_in_*``
      - 1,089
-     - 459.7 (439.5 to 474.3)
-     - 347.2 (333.5 to 358.6)
-     - 283.0 (271.9 to 292.8)
+     - 459.6 (438.5 to 475.3)
+     - 347.1 (333.3 to 359.9)
+     - 283.1 (271.7 to 294.3)
    * - ``core_clk``
      - north
      - ``payload_out_*``
      - 1,089
-     - 459.6 (439.4 to 478.2)
-     - 347.3 (332.7 to 360.6)
-     - 283.3 (271.4 to 295.5)
+     - 459.5 (438.2 to 478.0)
+     - 347.2 (332.5 to 360.9)
+     - 283.3 (271.2 to 296.3)
    * - ``core_clk``
      - west
      - ``scan_in[0:14]``
      - 15
-     - 450.9 (442.9 to 469.3)
-     - 339.3 (335.1 to 351.2)
-     - 276.4 (273.9 to 285.1)
+     - 451.0 (442.7 to 469.3)
+     - 339.3 (334.9 to 351.3)
+     - 276.4 (273.6 to 285.3)
    * - ``core_clk``
      - east
      - ``scan_out[0:14]``
      - 15
-     - 448.0 (441.6 to 466.1)
-     - 341.0 (336.2 to 353.2)
-     - 280.2 (275.8 to 292.1)
+     - 447.0 (440.4 to 466.7)
+     - 340.2 (334.8 to 352.3)
+     - 279.5 (274.6 to 291.5)
    * - ``ring_clk``
      - west
      - ``ring_in_*``
      - 49
      - 165.9 (164.2 to 183.3)
      - 124.0 (122.2 to 140.1)
-     - 100.9 (99.0 to 115.8)
+     - 100.8 (99.0 to 115.8)
    * - ``ring_clk``
      - east
      - ``ring_out_*``
      - 49
-     - 167.2 (165.9 to 183.5)
-     - 124.9 (123.6 to 140.3)
-     - 101.6 (100.4 to 116.0)
+     - 167.0 (165.7 to 183.5)
+     - 124.7 (123.5 to 140.3)
+     - 101.4 (100.2 to 116.0)
    * - ``ring_clk``
      - west
      - ``scan_in[15]``
      - 1
-     - 220.1 (220.1 to 220.1)
-     - 163.3 (163.3 to 163.3)
-     - 132.2 (132.2 to 132.2)
+     - 219.9 (219.9 to 219.9)
+     - 163.2 (163.2 to 163.2)
+     - 132.1 (132.1 to 132.1)
    * - ``ring_clk``
      - east
      - ``scan_out[15]``
      - 1
-     - 173.2 (173.2 to 173.2)
-     - 129.3 (129.3 to 129.3)
-     - 105.4 (105.4 to 105.4)
+     - 173.3 (173.3 to 173.3)
+     - 129.4 (129.4 to 129.4)
+     - 105.5 (105.5 to 105.5)
 
 .. end generated insertion
 
 The delays are measured from the clock pin with an ideal edge there, as the
 Liberty models see it. Signoff's mean arrival, which includes the
 ``BUFx8_ASAP7_75t_R`` driver that the SDC assumes, is 471.6 ps at SS,
-352.7 ps at TT and 286.3 ps at FF for ``core_clk`` (run signoff-r5). The
+352.8 ps at TT and 286.4 ps at FF for ``core_clk`` (run signoff-r6). The
 Liberty models also give the insertion delay of each clock pin as its
 ``min_clock_tree_path`` and ``max_clock_tree_path``.
 
@@ -527,7 +528,7 @@ Payload bus
 -----------
 
 The payload bus crosses the slice in exactly two register stages, on all 1,088
-data bits (layout report, run signoff-r1) and on the valid. Stage 1 is a row of
+data bits (layout report, run signoff-r6) and on the valid. Stage 1 is a row of
 flops along the south side of the center channel, and stage 2 a row along its
 north side. Each stage sits about 84 um of macro row and up to 10 um of channel
 from its pins, which is what the slice's 393 ps part of the budget pays for.
@@ -563,7 +564,7 @@ bank's macro to x5 and times each stage, with signoff's extraction.
 
 .. begin generated latency, scripts/doc_tables.py
 
-Bank read latency of the final database of run signoff-r5, from the crossbar input
+Bank read latency of the final database of run signoff-r6, from the crossbar input
 register to the merge input register, with the worst slack of its stages (setup at SS,
 hold at FF, signoff's extraction).
 
@@ -578,94 +579,91 @@ hold at FF, signoff's extraction).
    * - 0
      - 6
      - +105.7
-     - +8.3
+     - +10.2
    * - 1
      - 6
-     - +116.1
-     - +8.3
+     - +116.4
+     - +10.2
    * - 2
      - 6
-     - +113.0
-     - +8.3
+     - +114.1
+     - +10.2
    * - 3
      - 6
-     - +120.6
-     - +8.3
+     - +121.2
+     - +10.2
    * - 4
      - 6
-     - +153.7
-     - +8.3
+     - +153.8
+     - +10.2
    * - 5
      - 6
-     - +95.4
-     - +8.3
+     - +95.1
+     - +10.2
    * - 6
      - 6
-     - +176.6
-     - +8.3
+     - +179.1
+     - +10.2
    * - 7
      - 6
-     - +137.4
-     - +8.3
+     - +134.3
+     - +10.2
    * - 8
      - 6
-     - +167.7
-     - +8.3
+     - +164.7
+     - +10.2
    * - 9
      - 6
-     - +163.9
-     - +8.3
+     - +161.3
+     - +10.2
    * - 10
      - 6
-     - +194.2
+     - +194.5
      - +6.5
    * - 11
      - 6
-     - +161.9
-     - +8.3
+     - +160.8
+     - +10.2
    * - 12
      - 6
-     - +188.6
-     - +8.3
+     - +188.2
+     - +10.2
    * - 13
      - 6
-     - +154.2
-     - +8.3
+     - +149.2
+     - +10.2
    * - 14
      - 6
-     - +113.9
-     - +8.3
+     - +114.8
+     - +10.2
    * - 15
      - 6
-     - +150.6
-     - +8.3
+     - +145.5
+     - +10.2
    * - 16
      - 6
-     - +71.7
-     - +8.3
+     - +66.7
+     - +8.0
    * - 17
      - 6
-     - +94.1
-     - +8.3
+     - +96.7
+     - +10.2
    * - 18
      - 6
-     - +76.5
-     - +7.9
+     - +79.9
+     - +4.4
    * - 19
      - 6
-     - +55.3
-     - +8.3
+     - +63.3
+     - +8.2
 
 .. end generated latency
 
 The read latency is 6 cycles for every bank, so it is equal for all 20 banks
-and within the specification's 7 cycles. Setup is met on every stage at SS,
-with 61.0 ps on the worst stage (bank 18). Hold at FF misses by 2.0 ps on
-bank 12, from x1 to the macro's address pins, where the SRAM clock of the east
-half comes late (run signoff-r1). Signoff lists this endpoint among the open
-hold misses of that run, with the SRAM write data of banks 16 and 18, which
-are not read stages. Every stage into or out of the macro rests on the SRAM's
-typical-only timing view, so its slack is an estimate.
+and within the specification's 7 cycles. Every stage meets setup at SS, with
++63.3 ps on the worst stage (bank 19), and hold at FF, with +4.4 ps on
+the worst (bank 18). Every stage into or out of the macro rests on the SRAM's
+typical-only timing view, so these slacks are estimates.
 
 Control ring
 ------------
@@ -690,7 +688,7 @@ scanned.
 
 .. begin generated scan, scripts/doc_tables.py
 
-Scan chains of the final database of run signoff-r5, as stitched after global
+Scan chains of the final database of run signoff-r6, as stitched after global
 placement and reordered after the clock tree.
 
 .. list-table::
@@ -790,7 +788,7 @@ Power
 
 The slice has one supply pair, VDD and VSS, with an M8 and M9 mesh on top. Its
 supply pins are the M9 straps of that mesh. In the final database of run
-signoff-r1 these are 70 VDD and 71 VSS straps, 1.7 um wide, running from
+signoff-r6 these are 70 VDD and 71 VSS straps, 1.7 um wide, running from
 south to north over the core (y 2.151 to 191.169 um), VDD and VSS alternating,
 each net at a 5.4 um pitch. The straps cover the whole core, the banks
 included.
@@ -802,22 +800,23 @@ points per net. Each feeds the nearest M9 strap of its net
 floorplan's grid). Drop in the package, the bumps and the chip's own grid
 belongs to the chip.
 
-The static IR drop at SS from these feed points is 2.44% on VDD (15.4 mV) and
+The static IR drop at SS from these feed points is 2.54% on VDD (16.0 mV) and
 2.35% on VSS (14.8 mV), against the specification's 3% per rail (signoff
-``ir``, run signoff-r1). The analysis spreads signoff's power of the final
-database at SS, 160.3 mW, of which 127.6 mW is in the 20 banks. The specification takes
-each SRAM at 3 mW, and signoff adds these 3 mW to each SRAM's own Liberty power
-(about 3.4 mW), which gives about 6.4 mW a bank. The drop is therefore above
-what 3 mW a bank would give. The SRAM's own power comes from its typical-only
-model, so the bank power and the drop are estimates.
+``ir``, run signoff-r6). Both figures are estimates, because the analysis
+spreads signoff's power of the final database at SS over the workload,
+157.4 mW, of which 127.6 mW is in the 20 banks, and the banks' own power
+comes from the SRAM's typical-only model. Each bank was taken at 6.38 mW in the
+drop: 3.38 mW from the SRAM's Liberty power (3.23 mW internal, 0.13 mW
+leakage and 0.02 mW switching) and the 3 mW a bank that the specification assumes, which signoff adds
+to it. The drop is therefore above what 3 mW a bank alone would give.
 
 Views
 -----
 
 ``make views`` builds the views from the final database of ``make signoff``
 and signoff's extraction of it, into ``build/views``, and checks them. The
-views of run signoff-r5 pass every check below, as did those of run
-signoff-r1.
+views of run signoff-r6 pass every check below, and ``make views-selftest``
+on them saw each check fail on its bad input.
 
 .. list-table::
    :header-rows: 1
@@ -856,7 +855,7 @@ signoff-r1.
 
 The Liberty models come from the constraints of mode ``func`` without any
 ``set_driving_cell``, written by ``scripts/views_sdc.py``. A driving cell on a
-clock port would be counted into every arc of the model (about 12 ps at SS,
+clock port would be counted into every arc of the model (about 15 ps at SS,
 the difference between signoff's mean arrival and the table in section
 Clocks), and the top times its own drivers against the models' pin
 capacitance. ``write_timing_model`` sets the SDC's port delays, loads and

@@ -491,6 +491,14 @@ run is described in the record named in the first column.
      - 0
      - 0 (signoff drc)
      - 36,346
+   * - signoff-r6 (release 1.1), make signoff of 08853e3: SIGNOFF PASS with the lock, own checks pass
+     - final database
+     - +3.3 (signoff, SS)
+     - 0
+     - +2.4 (signoff, FF)
+     - 0
+     - 0 (signoff drc)
+     - 36,346
 
 Sign-off history
 ----------------
@@ -536,6 +544,11 @@ record of each run gives its figures, causes and picture.
      - ``2f088ad``
      - SIGNOFF PASS, every own check passed; ``signoff run --release``
        passed on its database
+   * - signoff-r6 (release 1.1)
+     - ``08853e3``
+     - SIGNOFF PASS with the lock, every own check passed; the flow of
+       signoff-r5 with the ECO stage's guards and the clock report at the
+       tree step and global route
 
 Between release 1.0 and run signoff-r2 the tree step gained the payload gates
 (run tree-r3) and the per-register payload bits (run tree-r2), the row net

@@ -6,11 +6,11 @@ srt_slice,core_area_um2,72074.8
 srt_slice,die_area_um2,74557.3
 srt_slice,excepted_endpoints,1960
 srt_slice,exceptions,7
-srt_slice,hold_slack_ns,0.003407
+srt_slice,hold_slack_ns,0.002405
 srt_slice,max_delays_ns,0.833
 srt_slice,period_ns,0.833
-srt_slice,power_mw,157.367
-srt_slice,setup_slack_ns,0.005672
+srt_slice,power_mw,157.364
+srt_slice,setup_slack_ns,0.003303
 srt_slice,synth_cells,35324
 srt_slice,timed_endpoints,56204
-srt_slice,wire_length_um,912925
+srt_slice,wire_length_um,912961
