@@ -14,9 +14,8 @@ clock tree, global route and ECO steps.
 ![final layout of run signoff-r6](runs/final_r6.png)
 
 Run signoff-r6's final database: two rows of ten banks, the center channel
-with the crossbar spine and both payload register rows (blue), the ring node
-(yellow) and the intake (teal) on the west, and the verdict queue (green) on
-the east.
+with the crossbar and both payload rows (blue), the ring node (yellow) and
+intake (teal) on the west, and the verdict queue (green) on the east.
 
 ## Targets
 
@@ -51,9 +50,8 @@ typical-only power, so those figures are estimates.
 | Four-state simulation | no unknown control output after reset | none |
 | Coverage, mutants | 90%; 85% of 30 and 70% of 20 in control | 100% of lines and branches; 28 of 30 and 18 of 20 |
 
-The limits' cell bound of 96,000 is the size check's ceiling at twice the
-specification's estimate. The surviving mutants, and why each survives, are
-in the specification, section Verification.
+The surviving mutants, and why each survives, are in the specification,
+section Verification.
 
 ## Release 1.1
 
@@ -68,14 +66,12 @@ checks passed, the lock and the record among them. `make doc-tables`, `make
 views` and `make views-selftest` ran on the same database. Every view check passed, and the
 self-test saw each check fail on its bad input.
 
-The flow and RTL are those of run signoff-r5 (commit `2f088ad`). Commit
-`08853e3` only makes the ECO stage stop where it cannot judge and runs the
-clock report at the tree step and at global route. Up to global route the run
-repeats run signoff-r5 line for line. The detailed router does not repeat
-itself exactly, so the release figures repeat to within a few picoseconds on
-another run or machine, not exactly. Runs signoff-r5 and signoff-r6 differ by
-2.4 ps of setup and 1.0 ps of hold. runs/signoff.csv holds this run's
-figures.
+The flow and RTL are those of run signoff-r5 (commit `2f088ad`), with the
+ECO stage stopping where it cannot judge and the clock report run at the tree
+step and at global route. Up to global route the two runs match line for
+line. The detailed router does not repeat itself exactly, so the release
+figures repeat to within a few picoseconds on another run or machine (2.4 ps
+of setup and 1.0 ps of hold between the two runs), not exactly.
 
 Left open outside the sign-off's bars:
 
@@ -109,12 +105,11 @@ OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, Yosys with
 Python 3 with docutils, and `rumur` for `make model`.
 
 The test command is `make ci`, which `.ci/run` calls after installing what it
-needs. It runs the unit testbenches, checks the committed cases against their
-generator, and runs `signoff run --only lock,design,bench,coverage,mutants`.
-It builds the flow through placement with its checks and simulates a shift
-through every scan chain. It runs the VT-swap ECO's bad-input test on a small
-routed design and `signoff run --early` on the placed database. These run in
-groups side by side, each with its log in `build/ci`. `.ci/run` took 1,397 s
+needs. Side by side, with a log per group in `build/ci`, it runs the unit
+testbenches, the case check, `signoff run --only
+lock,design,bench,coverage,mutants`, the flow through placement with its
+checks and a scan shift, the VT-swap ECO's bad-input test on a small routed
+design, and `signoff run --early` on the placed database. `.ci/run` took 1,397 s
 (23 min) on a clean clone of commit `7537b42`, its first six minutes beside
 the end of the release bars' run. The flow to placement (1,175 s) sets that
 time, against the 20 minutes that CI aims at.
@@ -130,5 +125,3 @@ After it, these targets make the hand-off:
 | `make views` | GDS, LEF abstract, Liberty at SS, TT and FF, netlists, SPEF and SDC of `func` and `shift` in `build/views`, checked against the RTL ports, the outline and the database |
 | `make doc-tables` | the pin, insertion delay, bank latency and scan tables of doc/integration.rst, from the final database |
 | `make views-selftest` | each view check on a bad input |
-| `make eco-swap-selftest`, `make eco-selftest` | the ECO stages on bad inputs |
-| `make own-checks`, `make own-clock-stages` | the project's own checks on the final database, and the clock report at the tree step and after global route |
