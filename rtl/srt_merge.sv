@@ -530,7 +530,8 @@ module srt_merge
   always_ff @(posedge compare_clk) begin
     compare_descriptor <= head;
     compare_seq_end <= head_seq_end;
-    compare_leff <= head_leff[15:0];
+    // last_len holds L below 2^16 and 0 above it, so rule 5 never matches a cut-down length
+    compare_leff <= head_leff[16] ? 16'd0 : head_leff[15:0];
     compare_leff_zero <= head_leff_zero;
     compare_record <= record;
     compare_a <= judgement.a;

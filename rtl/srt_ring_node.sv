@@ -206,13 +206,18 @@ module srt_ring_node
 
   assign control_idle = control_request == control_acknowledge_sync;
 
-  // The word is loaded with the reset value of CONTROL, so the transfer that a ring reset
-  // leaves behind carries that value and is safe for the core to take.
+  // The word and the request change only while no transfer is in flight, in a ring reset
+  // too. A ring reset loads the reset value of CONTROL once the core has taken the word in
+  // flight, so the word that follows it carries that value.
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
-      control_request <= 1'b0;
-      control_word_enable <= 1'b1;
-      control_word_clear <= 1'b0;
+      if (!control_idle) begin
+        // transfer in flight: word and request held
+      end else begin
+        control_request <= 1'b0;
+        control_word_enable <= 1'b1;
+        control_word_clear <= 1'b0;
+      end
     end else if (control_idle) begin
       control_request <= ~control_request;
       control_word_enable <= control_track_enable;
@@ -260,9 +265,15 @@ module srt_ring_node
 
   assign snapshot_start = core_rst_n & (snapshot_acknowledge_sync == snapshot_request);
 
+  // A core reset changes the request only while no transfer is in flight, for the same
+  // reason as the control request in a ring reset.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      snapshot_request <= 1'b0;
+      if (snapshot_acknowledge_sync != snapshot_request) begin
+        // transfer in flight: request held
+      end else begin
+        snapshot_request <= 1'b0;
+      end
     end else if (snapshot_start) begin
       snapshot_request <= ~snapshot_request;
     end
