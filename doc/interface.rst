@@ -388,7 +388,9 @@ Once ``verd_valid`` is high it stays high, and ``verd_code``, ``verd_flow``,
 ``verd_valid`` does not depend on ``verd_ready`` in the same cycle. The indexer
 may hold ``verd_ready`` low for any number of cycles, and no verdict is lost.
 When 16 verdicts are waiting, the slice stops issuing descriptors and
-``desc_ready`` falls once the intake is full. The latency from descriptor to
+``desc_ready`` falls once the intake is full. The intake holds up to 3
+descriptors that have not issued, so with ``verd_ready`` low an empty slice
+takes 19 descriptors before ``desc_ready`` falls. The latency from descriptor to
 verdict is given in *Creamery-SRT specification*, section Pipeline.
 
 Payload
@@ -431,7 +433,8 @@ high, and a flit may arrive in every cycle.
 
 A node registers the flit at its input and drives it from its output register,
 so a flit sampled at edge n is on ``ring_out`` to be sampled by the next node at
-edge n + 2. ``ring_out_valid`` is low two cycles after a cycle with
+edge n + 2. A flit sampled at edge n is served at edge n + 1, when the node
+loads its response and any register write. ``ring_out_valid`` is low two cycles after a cycle with
 ``ring_in_valid`` low, and ``ring_out_data`` is not specified while it is low.
 
 .. list-table::
@@ -523,7 +526,8 @@ Ring registers
      - read
      - reads 0
 
-STATUS follows the core's state within 3 ``ring_clk`` cycles. Writes to
+A read of STATUS returns the core's state as it was at some time in the 3
+``ring_clk`` cycles before the read is served. Writes to
 STATUS and to the counters are ignored. Every other address reads 0
 and ignores writes. A write response echoes the request's data whether or not
 the write had an effect.
@@ -616,11 +620,12 @@ hold register. A read of any high-word address returns the hold register, so it
 belongs to the last low word read, whichever counter that was.
 
 Reads are answered from the node's copy of the counters, which always holds one
-complete snapshot of all ten counters, taken in one core cycle. While neither
-domain is in reset, a read returns counts that the core held no more than 16
-``ring_clk`` cycles before the read is served. A read of counter k therefore
-returns values counted after a clear once bit 1 of CONTROL has read 0 and 16
-more ``ring_clk`` cycles have passed.
+complete snapshot of all ten counters, taken in one core cycle. A read returns
+counts that the core held no more than 16 ``ring_clk`` cycles before the read
+is served, not counting ``ring_clk`` cycles in ring reset, and the core holds 0
+while it is in reset. A read of counter k therefore returns values counted
+after a clear once bit 1 of CONTROL has read 0 and 16 more ``ring_clk`` cycles
+have passed, with no ring reset since the write.
 
 Concurrent requests
 -------------------
@@ -728,7 +733,7 @@ and ``ring_out_valid`` is low.
      - kept until the next control transfer arrives
    * - CONTROL
      - kept
-     - track_enable 1, a pending clear dropped
+     - track_enable 1, a clear not yet in a transfer dropped
    * - STATUS
      - core_in_reset reads 1, init_done reads 0
      - shows the core's state
@@ -739,38 +744,34 @@ and ``ring_out_valid`` is low.
      - forwarded and served as usual
      - lost
 
-A clear that is pending when the ring reset begins is dropped. If the core had
-already received the transfer that carried it, the clear is applied, and
-otherwise it is not. A clear pending during a core reset is applied after the
+A clear that is pending in CONTROL when the ring reset begins is dropped,
+unless a transfer in flight already carries it. A clear pending during a core reset is applied after the
 reset, when the counters are already 0. With both resets together, the first
 column applies to the core domain and the second to the ring domain.
 
 After a core reset the crossbar writes the empty record to every entry, 256
 cycles with all banks in parallel, and ``desc_ready`` stays low during the
 sweep. Every flow is then closed, so each must be opened again by a SYN.
-init_done is set when the sweep finishes. When the ring has been out of reset
-for at least 16 ``ring_clk`` cycles and track_enable is 1, ``desc_ready`` rises
-no later than 264 ``core_clk`` cycles after core reset ends.
+init_done is set when the sweep finishes. With track_enable 1, ``desc_ready``
+rises no later than 264 ``core_clk`` cycles after ``core_rst_n`` rises, or 20
+``ring_clk`` cycles after ``ring_rst_n`` rises if that is later.
 
 After both resets have ended, the core's copy of CONTROL equals the ring's
-within 16 ``ring_clk`` cycles. The node's counter copy reads 0 while the core is
-in reset, which is what the counters hold then, so a counter read always returns
-a complete snapshot. The hold register resets to 0 with the ring domain, so a
+within 16 ``ring_clk`` cycles. A counter read always returns a complete
+snapshot. The hold register resets to 0 with the ring domain, so a
 high-word read before any low-word read returns 0.
 
 A control transfer that is in flight when the core enters reset is taken at
 edge 3 after the core reset ends, at any phase of ``ring_clk``. A ring reset
-can load the reset value of CONTROL into that transfer's word less than one
-core period before that edge, or up to 100 ps after it. The core can then take
-a mixed word, in which tracking enable and the clear bit each come from the old
-word or from the reset word (tracking enable 1, no clear). A clear that the old
-word carried is then applied once or not at all, which cannot be seen, because
-the counters are still 0 during the init sweep. The core's copy of tracking
-enable is the value last written or 1 until the transfer that follows the ring
-reset, which carries the reset word and arrives within 16 ``ring_clk`` cycles
-after the ring reset ends. With a ring reset of minimum length this is before
-the init sweep has finished, so ``desc_ready`` does not depend on the mixed
-word.
+never changes the word or the request of a transfer in flight. The node loads
+the reset value of CONTROL (tracking enable 1, no clear) once the core has
+taken the transfer in flight, and the next transfer carries it. A clear that
+the transfer in flight carries is therefore applied exactly once, when the core
+takes it. After a core reset this is during the init sweep, when the counters
+are already 0. The core's copy of tracking enable is the word in flight until
+the transfer that follows, which carries the reset word. Likewise a core reset
+never changes the request of a counter snapshot in flight, so the node's copy
+is always one whole snapshot.
 
 The first flit that the node takes after a ring reset, at edge 3 after the
 rise, is served. A read of CONTROL then returns 1 (tracking enable 1, no clear

@@ -217,7 +217,7 @@ the only ones that cost throughput.
 The intake's skid buffer absorbs the descriptors that arrive while
 ``desc_ready``, which comes from a register, has not yet fallen, so nothing is
 lost or duplicated when the candidate waits. With no stall the intake takes one
-descriptor per cycle. Reset, the init sweep, a missing control copy and
+descriptor per cycle. The init sweep, a missing control copy and
 tracking enable 0 only hold ``desc_ready`` low (see *Creamery-SRT interface*,
 sections Resets and Tracking enable). They do not hold back a descriptor that was already accepted,
 which issues and completes.
@@ -402,7 +402,7 @@ are listed in *Creamery-SRT interface*, section Verdict interface.
 1. Flow out of range. The verdict is out of window. Nothing is read or
    written, and the descriptor is counted as out of range as well.
 2. Record not open. With SYN set and RST clear the record is opened afresh with
-   E = seq + L, no holes, aux 0, last_len = L, last_pos = 0,
+   E = seq + L, no holes, aux 0, last_len as in section Record update, last_pos = 0,
    last_hash = fold(hash), open = 1, syn_seen = 1, fin_seen = FIN and
    rst_seen = 0. The verdict is in order. Any other segment gets out of window
    and leaves the record unchanged.
@@ -449,11 +449,13 @@ their canonical form. With no hole, an in-order segment moves E up by L. Every
 accepted state has top ≤ 65,535, because rule 3 bounds b.
 
 Note that L can reach 65,537 (a SYN and a FIN on a 65,535-byte payload),
-while last_len has 16 bits. The field keeps L modulo 2\ :sup:`16`, and rule 5
-compares the full L with it, so a segment of 65,536 bytes or more is never
+while last_len has 16 bits. An accepted segment of L 65,536 or more therefore
+writes last_len = 0, and rule 5 compares the full L with last_len. Because a
+segment of L = 0 is settled by rule 4, rule 5 never matches a last accepted
+segment of 65,536 bytes or more, and a segment of 65,536 bytes or more is never
 judged against the last accepted segment.
 
-An accepted segment also sets last_len = L and last_hash = fold(hash), and its
+An accepted segment also sets last_len (L, or 0 as above) and last_hash = fold(hash), and its
 position code is chosen from its start a' and end b' relative to the new E. The
 first of these that applies gives the code:
 
@@ -615,8 +617,8 @@ registers.
 * A verdict counter (k = 0 to 6, one per verdict code) counts a verdict when it
   is loaded into the verdict register in cycle 11, not when it leaves the slice.
 * A stall counter (k = 7 bank collision, k = 8 back to back) counts every core
-  cycle in which a candidate is at issue and its rule holds, whatever the other
-  rules do. Both stall counters can count in one cycle. Waits for a credit are
+  cycle in which a candidate is at issue and its rule holds, at the end of the
+  following cycle, whatever the other rules do. Both stall counters can count in one cycle. Waits for a credit are
   not counted.
 * The out-of-range counter (k = 9) counts a descriptor of an out-of-range flow
   in cycle 11. Its out-of-window verdict is counted by counter 6 as well.
@@ -653,12 +655,14 @@ the counters live in the core domain. Three crossings join them, all through
 * Control, from ring to core. The node sends {track_enable, clear} to the core
   continuously with a toggle handshake, starting a new transfer as soon as the
   previous one is acknowledged. The data is held stable while a transfer is in
-  flight. The core keeps its copy of track_enable and turns each transfer that
+  flight, in a ring reset too, which loads the reset word only between
+  transfers. The core keeps its copy of track_enable and turns each transfer that
   carries clear = 1 into a one-cycle clear of the counters.
 * Counters, from core to ring. The core copies all ten counters into a
   snapshot register in one cycle and toggles a request. The node copies the
   snapshot into its own registers and acknowledges, and the core then takes
-  the next snapshot.
+  the next snapshot. A core reset holds the request of a snapshot in flight
+  and clears it only between transfers.
 * Status. init_done and the core's synchronized reset reach the ring through
   two-flop synchronizers.
 

@@ -218,10 +218,15 @@ def _place_last(record, start, end, leff, hash_value):
     elif holes <= 1 and end > 0:
         pos, aux = POS_ABOVE_E, end
     assert pos is not None, (record, start, end)
-    fields = dict(last_len=leff & MASK16, last_pos=pos, last_hash=fold_hash(hash_value))
+    fields = dict(last_len=stored_len(leff), last_pos=pos, last_hash=fold_hash(hash_value))
     if holes <= 1:
         fields["h1s"] = aux
     return replace(record, **fields)
+
+
+def stored_len(leff):
+    """last_len of an accepted segment: L below 2**16, else 0, which rule 5 never matches."""
+    return leff if leff <= MASK16 else 0
 
 
 def merge(record, seq, length, flags, hash_value):
@@ -236,7 +241,7 @@ def merge(record, seq, length, flags, hash_value):
         if syn and not rst:
             fresh = Record(
                 expected=(seq + leff) & MASK32,
-                last_len=leff & MASK16,
+                last_len=stored_len(leff),
                 last_pos=POS_AT_E,
                 last_hash=fold_hash(hash_value),
                 fin_seen=fin,
