@@ -302,7 +302,8 @@ from E, so hole 0 always starts at E.
      - end of the highest received data, 0 with no hole
    * - 31:16
      - ``last_len``
-     - effective length of the last accepted segment
+     - effective length L of the last accepted segment, 0 when L is 65,536 or
+       more
    * - 15:13
      - ``last_pos``
      - position code of the last accepted segment
@@ -350,7 +351,9 @@ The hole count is 0 when h0e = 0, 1 when h0e ≠ 0 and h1e = 0, and 2 otherwise.
 ``aux`` is 0 unless ``last_pos`` is 5 or 6.
 
 The position code gives e_last, the end of the last accepted segment as an
-offset from the current E. The segment itself is [e_last − last_len, e_last).
+offset from the current E. The segment itself is [e_last − last_len, e_last)
+when last_len is not 0. A segment of 65,536 bytes or more always gets code 0
+or 5, which do not use last_len.
 
 .. list-table::
    :header-rows: 1
@@ -455,9 +458,9 @@ segment of L = 0 is settled by rule 4, rule 5 never matches a last accepted
 segment of 65,536 bytes or more, and a segment of 65,536 bytes or more is never
 judged against the last accepted segment.
 
-An accepted segment also sets last_len (L, or 0 as above) and last_hash = fold(hash), and its
-position code is chosen from its start a' and end b' relative to the new E. The
-first of these that applies gives the code:
+An accepted segment also sets last_len (L, or 0 as above) and
+last_hash = fold(hash), and its position code is chosen from its start a' and
+end b' relative to the new E. The first of these that applies gives the code:
 
 .. list-table::
    :header-rows: 1
@@ -618,8 +621,8 @@ registers.
   is loaded into the verdict register in cycle 11, not when it leaves the slice.
 * A stall counter (k = 7 bank collision, k = 8 back to back) counts every core
   cycle in which a candidate is at issue and its rule holds, at the end of the
-  following cycle, whatever the other rules do. Both stall counters can count in one cycle. Waits for a credit are
-  not counted.
+  following cycle, whatever the other rules do. Both stall counters can count
+  in one cycle. Waits for a credit are not counted.
 * The out-of-range counter (k = 9) counts a descriptor of an out-of-range flow
   in cycle 11. Its out-of-window verdict is counted by counter 6 as well.
 
@@ -1203,6 +1206,13 @@ behavioural model of the macro.
        select and for the binary read pointer it replaced
    * - crossbar unit testbench
      - read latency of each bank
+   * - last segment length testbench (``make last-len-test``)
+     - rule 5 after a last accepted segment of L 65,536 or 65,537, at
+       positions 0 and 5, probed with one byte or a FIN at its last offset at
+       every forwarding distance and after the write-back, with exact
+       retransmissions of shorter segments as controls, and counters 3 to 5
+       read over the ring. The merge of release 1.1, which kept L modulo
+       2\ :sup:`16`, fails it (357 errors).
    * - SRAM clock gate unit testbench (``make bank-gate-test``)
      - a macro clock edge in exactly the cycles in which each macro samples
        ``ce_in`` high, and in every cycle of mode ``shift``, over the init

@@ -6,6 +6,7 @@ SIGNOFF_EARLY = signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(FLOW_RESUL
 
 ci-units: lint crossbar-test crossbar-selftest bank-gate-test bank-gate-selftest intake-test intake-selftest \
   classifier-test classifier-selftest \
+  last-len-test \
   ring-test own-four-state
 
 # the committed cases must be what the generator writes

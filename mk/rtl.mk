@@ -157,3 +157,23 @@ bank-gate-selftest:
 	grep -q '^srt_bank_gate_tb FAILED' $(BANK_GATE_OPEN)/run.log
 	grep -m 3 '^FAIL' $(BANK_GATE_OPEN)/run.log
 	tail -n 2 $(BANK_GATE_OPEN)/run.log
+
+# The whole slice against rule 5 after a last accepted segment of L 65,536 or more, whose last_len
+# cannot hold L. Every probe is sent at each forwarding distance and after the write-back.
+LAST_LEN_DIR := build/rtl_last_len
+LAST_LEN_BENCH := $(LAST_LEN_DIR)/Vsrt_last_len_tb
+LAST_LEN_FLAGS := --binary --timing --assert --timescale 1ps/1ps -Wall --build-jobs 2 \
+  --x-initial unique --x-assign unique -GNUM_BANKS=$(NUM_BANKS) --top-module srt_last_len_tb
+LAST_LEN_SOURCES := tb/lint.vlt $(RTL_SOURCES) $(RTL_MODELS) tb/srt_last_len_tb.sv
+
+$(LAST_LEN_BENCH): $(LAST_LEN_SOURCES)
+	mkdir -p $(@D)
+	verilator $(LAST_LEN_FLAGS) -Mdir $(@D)/obj -o $(abspath $@) $(LAST_LEN_SOURCES) > $(@D)/build.log 2>&1 \
+	  || (tail -40 $(@D)/build.log; false)
+
+.PHONY: last-len-test
+last-len-test: $(LAST_LEN_BENCH)
+	$(LAST_LEN_BENCH) $(RTL_RUN_FLAGS) > $(LAST_LEN_DIR)/last_len_test.log 2>&1 \
+	  || (grep -m 20 '^ERROR' $(LAST_LEN_DIR)/last_len_test.log; tail -n 5 $(LAST_LEN_DIR)/last_len_test.log; false)
+	cat $(LAST_LEN_DIR)/last_len_test.log
+	grep -q '^BENCH PASS$$' $(LAST_LEN_DIR)/last_len_test.log
