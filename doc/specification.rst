@@ -659,8 +659,8 @@ the counters live in the core domain. Three crossings join them, all through
   continuously with a toggle handshake, starting a new transfer as soon as the
   previous one is acknowledged. The data is held stable while a transfer is in
   flight, in a ring reset too, which loads the reset word only between
-  transfers. The core keeps its copy of track_enable and turns each transfer that
-  carries clear = 1 into a one-cycle clear of the counters.
+  transfers. The core keeps its copy of track_enable and turns each transfer
+  that carries clear = 1 into a one-cycle clear of the counters.
 * Counters, from core to ring. The core copies all ten counters into a
   snapshot register in one cycle and toggles a request. The node copies the
   snapshot into its own registers and acknowledges, and the core then takes
@@ -668,6 +668,11 @@ the counters live in the core domain. Three crossings join them, all through
   and clears it only between transfers.
 * Status. init_done and the core's synchronized reset reach the ring through
   two-flop synchronizers.
+
+The held data has no reset while its transfer is in flight, so after power-up
+the first control word that the core takes can be arbitrary and can carry a
+clear. The transfer that follows carries CONTROL or its reset value and arrives
+during the init sweep, while the counters are 0 and ``desc_ready`` is low.
 
 Every crossing path is bounded by ``set_max_delay`` of one core period with
 ``-ignore_clock_latency``. The data is launched no later than its toggle and is
@@ -1222,8 +1227,13 @@ behavioural model of the macro.
        (``make bank-gate-selftest``).
    * - ring node unit testbench
      - forwarding and serving of flits, counter reads across a carry into
-       bit 32, clear requests, a ring reset that meets the core's first
-       control word after a core reset
+       bit 32, clear requests, resets in each cycle of a control and a snapshot
+       transfer, and a ring reset from 825 ps before to 95 ps after the core
+       takes a word held through a core reset. Every take of the control word
+       and of the snapshot must find its data unchanged from one core period
+       before to 100 ps after it. A bench that loads the reset word as the
+       ring reset acts, as release 1.1 did, or changes the snapshot after a
+       take, fails it.
    * - classifier unit testbench
      - every counter across the carries into bits 16 and 32 and the wrap at
        2\ :sup:`48`, from values deposited into its segments, and clears

@@ -11,9 +11,9 @@ $(RING_BENCH): $(RING_SOURCES)
 	  -Mdir $(RING_BUILD)/obj -o $(abspath $@) $(RING_SOURCES)
 
 # The second run takes the live counter as the expected high word, which the hold register must
-# defeat. The third gives the core a control word that is neither the old nor the reset word when
-# a ring reset meets a take, and the fourth releases the core reset one core period late, so that
-# its takes miss the ring resets of the directed trials. These three runs have to fail.
+# defeat. The third loads the reset word into the held control word as a ring reset acts, and the
+# fourth changes the snapshot just behind a ring take, which the stability check must catch. These
+# three runs have to fail.
 .PHONY: ring-test
 ring-test: $(RING_BENCH)
 	$(RING_BENCH) +verilator+rand+reset+2 +verilator+seed+$(RING_SEED) > $(RING_BUILD)/ring_test.log
@@ -22,14 +22,14 @@ ring-test: $(RING_BENCH)
 	$(RING_BENCH) +verilator+rand+reset+2 +verilator+seed+$(RING_SEED) +hold_check_expects_live > $(RING_BUILD)/ring_test_live_hold.log
 	grep -m 3 -E '^(ERROR|BENCH)' $(RING_BUILD)/ring_test_live_hold.log
 	grep -q '^BENCH FAIL' $(RING_BUILD)/ring_test_live_hold.log
-	$(RING_BENCH) +verilator+rand+reset+2 +verilator+seed+$(RING_SEED) +mixed_word_outside > $(RING_BUILD)/ring_test_mixed_outside.log
-	grep -m 3 -E '^(ERROR|BENCH)' $(RING_BUILD)/ring_test_mixed_outside.log
-	grep -q '^ERROR .*core holds control word' $(RING_BUILD)/ring_test_mixed_outside.log
-	grep -q '^BENCH FAIL' $(RING_BUILD)/ring_test_mixed_outside.log
-	$(RING_BENCH) +verilator+rand+reset+2 +verilator+seed+$(RING_SEED) +mixed_word_late > $(RING_BUILD)/ring_test_mixed_late.log
-	grep -m 3 -E '^(ERROR|BENCH)' $(RING_BUILD)/ring_test_mixed_late.log
-	grep -q '^ERROR .*takes met the ring reset' $(RING_BUILD)/ring_test_mixed_late.log
-	grep -q '^BENCH FAIL' $(RING_BUILD)/ring_test_mixed_late.log
+	$(RING_BENCH) +verilator+rand+reset+2 +verilator+seed+$(RING_SEED) +word_changes_at_take > $(RING_BUILD)/ring_test_word_moves.log
+	grep -m 3 -E '^(ERROR|BENCH)' $(RING_BUILD)/ring_test_word_moves.log
+	grep -q -E '^ERROR .*(took the control word|control word changed)' $(RING_BUILD)/ring_test_word_moves.log
+	grep -q '^BENCH FAIL' $(RING_BUILD)/ring_test_word_moves.log
+	$(RING_BENCH) +verilator+rand+reset+2 +verilator+seed+$(RING_SEED) +snapshot_changes_at_take > $(RING_BUILD)/ring_test_snapshot_moves.log
+	grep -m 3 -E '^(ERROR|BENCH)' $(RING_BUILD)/ring_test_snapshot_moves.log
+	grep -q -E '^ERROR .*(took the snapshot|snapshot changed [0-9]+ ps)' $(RING_BUILD)/ring_test_snapshot_moves.log
+	grep -q '^BENCH FAIL' $(RING_BUILD)/ring_test_snapshot_moves.log
 
 .PHONY: ring-lint
 ring-lint:
