@@ -9,8 +9,8 @@ north, and the capture indexer takes the verdicts on the east. The control ring
 runs from the west edge of a slice to its east edge and on to the next slice.
 
 The block is handed over as the views of section Views. Every figure below
-describes the final database of run signoff-r6, ``make signoff`` from a clean
-checkout of commit ``08853e3`` (release 1.1, signed off). A figure that rests
+describes the final database of run signoff-r8, ``make signoff`` from a clean
+checkout of commit ``175c061`` (release 1.2, signed off). A figure that rests
 on the SRAM's typical-only timing or power view is an estimate and is marked
 as such. What is seen at the ports and registers is specified in
 *Creamery-SRT interface*.
@@ -25,7 +25,7 @@ cells (every flop at the area of its scan flop) and 28,090 um2 of macros, which
 at 48% fix a core of 381.35 x 189.00 um (72,075 um2) inside a die of 385.67 x
 193.32 um (74,557 um2). The abstract gives this outline (SIZE 385.668 BY
 193.32), within the specification's die area of 74,560 um2, and the final
-database of run signoff-r6 has this outline.
+database of run signoff-r8 has this outline.
 
 Each slice takes a slot of exactly this outline in the slice row, in
 orientation R0, so that the payload pins face the parser to the south and the
@@ -94,7 +94,7 @@ from. Every pin of the abstract is checked against the database shape by shape.
 
 .. begin generated pins, scripts/doc_tables.py
 
-Pin positions of the final database of run signoff-r6, 2,482 signal pins. A bus
+Pin positions of the final database of run signoff-r8, 2,482 signal pins. A bus
 is given as runs of consecutive bits, from the first bit named to the last, with the
 mean pitch. Positions are pin centers in um from the die's lower left corner.
 
@@ -317,16 +317,16 @@ The port budgets count from the mean ``core_clk`` arrival at the slice's flops,
 and from the mean ``ring_clk`` arrival for the ring ports. The chip top
 balances its tree so that the neighbours' port registers see their clock at
 that arrival, which the table gives at each corner. The specification holds the
-slice's port registers within 30 ps of the mean. In run signoff-r6 every
-group meets this. The descriptor registers lie within 12.2 ps of the mean at FF
-and 18.3 ps at SS, the verdict registers within 12.3 and 6.9 ps, the
-``payload_in`` registers within 13.2 and 18.6 ps and the ``payload_out``
-registers within 15.3 and 21.3 ps (own clock report). Signoff's port skew is
-21.3 ps at SS against the 41.65 ps that it allows.
+slice's port registers within 30 ps of the mean. In run signoff-r8 every
+group meets this. The descriptor registers lie within 15.5 ps of the mean at FF
+and 25.6 ps at SS, the verdict registers within 12.4 and 12.0 ps, the
+``payload_in`` registers within 19.4 and 26.7 ps and the ``payload_out``
+registers within 16.3 and 23.2 ps (own clock report). Signoff's port skew is
+26.7 ps at SS against the 41.65 ps that it allows.
 
 .. begin generated insertion, scripts/doc_tables.py
 
-Clock insertion delay of the final database of run signoff-r6, with signoff's
+Clock insertion delay of the final database of run signoff-r8, with signoff's
 extraction, from the clock pin to the flops' clock pins, in ps: the mean, and in
 parentheses the earliest and the latest flop.
 
@@ -345,93 +345,93 @@ parentheses the earliest and the latest flop.
      -
      - every flop
      - 11,389
-     - 456.8 (430.1 to 515.0)
-     - 344.5 (329.3 to 387.0)
-     - 281.1 (268.9 to 313.9)
+     - 480.2 (452.5 to 547.9)
+     - 362.6 (346.6 to 411.3)
+     - 296.0 (283.2 to 332.9)
    * - ``ring_clk``
      -
      - every flop
      - 610
-     - 177.5 (164.2 to 221.2)
-     - 132.5 (122.2 to 164.5)
-     - 107.9 (99.0 to 133.4)
+     - 188.3 (166.4 to 225.6)
+     - 141.1 (124.0 to 169.2)
+     - 115.3 (100.8 to 138.4)
    * - ``core_clk``
      - west
      - ``desc_*``
      - 100
-     - 448.0 (446.2 to 475.1)
-     - 337.6 (335.7 to 359.0)
-     - 275.3 (273.4 to 293.3)
+     - 483.0 (481.2 to 505.6)
+     - 363.9 (362.2 to 382.1)
+     - 296.3 (294.6 to 311.5)
    * - ``core_clk``
      - east
      - ``verd_*``
      - 142
-     - 457.1 (449.8 to 463.4)
-     - 350.1 (343.7 to 355.0)
-     - 289.1 (283.3 to 293.3)
+     - 484.5 (471.0 to 492.0)
+     - 370.0 (360.6 to 375.1)
+     - 304.7 (297.7 to 308.4)
    * - ``core_clk``
      - south
      - ``payload_in_*``
      - 1,089
-     - 459.6 (438.5 to 475.3)
-     - 347.1 (333.3 to 359.9)
-     - 283.1 (271.7 to 294.3)
+     - 481.3 (470.5 to 506.8)
+     - 363.7 (355.7 to 384.9)
+     - 296.8 (289.6 to 315.3)
    * - ``core_clk``
      - north
      - ``payload_out_*``
      - 1,089
-     - 459.5 (438.2 to 478.0)
-     - 347.2 (332.5 to 360.9)
-     - 283.3 (271.2 to 296.3)
+     - 481.4 (470.7 to 503.3)
+     - 363.9 (355.9 to 381.6)
+     - 297.0 (289.4 to 312.3)
    * - ``core_clk``
      - west
      - ``scan_in[0:14]``
      - 15
-     - 451.0 (442.7 to 469.3)
-     - 339.3 (334.9 to 351.3)
-     - 276.4 (273.6 to 285.3)
+     - 474.8 (456.3 to 482.6)
+     - 359.1 (347.9 to 364.5)
+     - 293.5 (287.0 to 298.2)
    * - ``core_clk``
      - east
      - ``scan_out[0:14]``
      - 15
-     - 447.0 (440.4 to 466.7)
-     - 340.2 (334.8 to 352.3)
-     - 279.5 (274.6 to 291.5)
+     - 480.4 (472.0 to 490.6)
+     - 363.5 (356.9 to 374.5)
+     - 297.0 (290.5 to 308.2)
    * - ``ring_clk``
      - west
      - ``ring_in_*``
      - 49
-     - 165.9 (164.2 to 183.3)
-     - 124.0 (122.2 to 140.1)
-     - 100.8 (99.0 to 115.8)
+     - 174.3 (172.9 to 180.9)
+     - 130.8 (129.5 to 138.1)
+     - 106.7 (105.4 to 114.1)
    * - ``ring_clk``
      - east
      - ``ring_out_*``
      - 49
-     - 167.0 (165.7 to 183.5)
-     - 124.7 (123.5 to 140.3)
-     - 101.4 (100.2 to 116.0)
+     - 173.4 (172.1 to 180.8)
+     - 130.3 (129.1 to 138.0)
+     - 106.4 (105.1 to 114.0)
    * - ``ring_clk``
      - west
      - ``scan_in[15]``
      - 1
-     - 219.9 (219.9 to 219.9)
-     - 163.2 (163.2 to 163.2)
-     - 132.1 (132.1 to 132.1)
+     - 174.2 (174.2 to 174.2)
+     - 131.0 (131.0 to 131.0)
+     - 106.9 (106.9 to 106.9)
    * - ``ring_clk``
      - east
      - ``scan_out[15]``
      - 1
-     - 173.3 (173.3 to 173.3)
-     - 129.4 (129.4 to 129.4)
-     - 105.5 (105.5 to 105.5)
+     - 220.8 (220.8 to 220.8)
+     - 163.7 (163.7 to 163.7)
+     - 132.2 (132.2 to 132.2)
 
 .. end generated insertion
 
 The delays are measured from the clock pin with an ideal edge there, as the
 Liberty models see it. Signoff's mean arrival, which includes the
-``BUFx8_ASAP7_75t_R`` driver that the SDC assumes, is 471.6 ps at SS,
-352.8 ps at TT and 286.4 ps at FF for ``core_clk`` (run signoff-r6). The
+``BUFx8_ASAP7_75t_R`` driver that the SDC assumes, is 494.8 ps at SS,
+370.9 ps at TT and 301.3 ps at FF for ``core_clk`` (run signoff-r8). The
 Liberty models also give the insertion delay of each clock pin as its
 ``min_clock_tree_path`` and ``max_clock_tree_path``.
 
@@ -528,7 +528,7 @@ Payload bus
 -----------
 
 The payload bus crosses the slice in exactly two register stages, on all 1,088
-data bits (layout report, run signoff-r6) and on the valid. Stage 1 is a row of
+data bits (layout report, run signoff-r8) and on the valid. Stage 1 is a row of
 flops along the south side of the center channel, and stage 2 a row along its
 north side. Each stage sits about 84 um of macro row and up to 10 um of channel
 from its pins, which is what the slice's 393 ps part of the budget pays for.
@@ -564,7 +564,7 @@ bank's macro to x5 and times each stage, with signoff's extraction.
 
 .. begin generated latency, scripts/doc_tables.py
 
-Bank read latency of the final database of run signoff-r6, from the crossbar input
+Bank read latency of the final database of run signoff-r8, from the crossbar input
 register to the merge input register, with the worst slack of its stages (setup at SS,
 hold at FF, signoff's extraction).
 
@@ -578,91 +578,91 @@ hold at FF, signoff's extraction).
      - Worst hold slack at FF (ps)
    * - 0
      - 6
-     - +105.7
-     - +10.2
+     - +112.4
+     - +9.2
    * - 1
      - 6
-     - +116.4
-     - +10.2
+     - +145.7
+     - +9.2
    * - 2
      - 6
-     - +114.1
-     - +10.2
+     - +199.0
+     - +9.2
    * - 3
      - 6
-     - +121.2
-     - +10.2
+     - +125.3
+     - +9.2
    * - 4
      - 6
-     - +153.8
-     - +10.2
+     - +182.2
+     - +9.2
    * - 5
      - 6
-     - +95.1
-     - +10.2
+     - +142.2
+     - +7.8
    * - 6
      - 6
-     - +179.1
-     - +10.2
+     - +135.6
+     - +9.2
    * - 7
      - 6
-     - +134.3
-     - +10.2
+     - +147.5
+     - +8.8
    * - 8
      - 6
-     - +164.7
-     - +10.2
+     - +189.0
+     - +9.2
    * - 9
      - 6
-     - +161.3
-     - +10.2
+     - +150.3
+     - +9.2
    * - 10
      - 6
-     - +194.5
-     - +6.5
+     - +136.4
+     - +9.2
    * - 11
      - 6
-     - +160.8
-     - +10.2
+     - +125.3
+     - +9.2
    * - 12
      - 6
-     - +188.2
-     - +10.2
+     - +186.1
+     - +9.2
    * - 13
      - 6
-     - +149.2
-     - +10.2
+     - +131.2
+     - +9.2
    * - 14
      - 6
-     - +114.8
-     - +10.2
+     - +180.6
+     - +9.2
    * - 15
      - 6
-     - +145.5
-     - +10.2
+     - +136.4
+     - +9.2
    * - 16
      - 6
-     - +66.7
-     - +8.0
+     - +116.7
+     - +8.1
    * - 17
      - 6
-     - +96.7
-     - +10.2
+     - +101.1
+     - +8.1
    * - 18
      - 6
-     - +79.9
-     - +4.4
+     - +90.6
+     - +8.1
    * - 19
      - 6
-     - +63.3
-     - +8.2
+     - +146.1
+     - +8.1
 
 .. end generated latency
 
 The read latency is 6 cycles for every bank, so it is equal for all 20 banks
 and within the specification's 7 cycles. Every stage meets setup at SS, with
-+63.3 ps on the worst stage (bank 19), and hold at FF, with +4.4 ps on
-the worst (bank 18). Every stage into or out of the macro rests on the SRAM's
++90.6 ps on the worst stage (bank 18), and hold at FF, with +7.8 ps on
+the worst (bank 5). Every stage into or out of the macro rests on the SRAM's
 typical-only timing view, so these slacks are estimates.
 
 Control ring
@@ -688,7 +688,7 @@ scanned.
 
 .. begin generated scan, scripts/doc_tables.py
 
-Scan chains of the final database of run signoff-r6, as stitched after global
+Scan chains of the final database of run signoff-r8, as stitched after global
 placement and reordered after the clock tree.
 
 .. list-table::
@@ -742,12 +742,12 @@ placement and reordered after the clock tree.
      - ``scan_out[7]``
    * - 8
      - core_clk
-     - 760
+     - 759
      - ``scan_in[8]``
      - ``scan_out[8]``
    * - 9
      - core_clk
-     - 758
+     - 759
      - ``scan_in[9]``
      - ``scan_out[9]``
    * - 10
@@ -788,7 +788,7 @@ Power
 
 The slice has one supply pair, VDD and VSS, with an M8 and M9 mesh on top. Its
 supply pins are the M9 straps of that mesh. In the final database of run
-signoff-r6 these are 70 VDD and 71 VSS straps, 1.7 um wide, running from
+signoff-r8 these are 70 VDD and 71 VSS straps, 1.7 um wide, running from
 south to north over the core (y 2.151 to 191.169 um), VDD and VSS alternating,
 each net at a 5.4 um pitch. The straps cover the whole core, the banks
 included.
@@ -800,22 +800,22 @@ points per net. Each feeds the nearest M9 strap of its net
 floorplan's grid). Drop in the package, the bumps and the chip's own grid
 belongs to the chip.
 
-The static IR drop at SS from these feed points is 2.54% on VDD (16.0 mV) and
-2.35% on VSS (14.8 mV), against the specification's 3% per rail (signoff
-``ir``, run signoff-r6). Both figures are estimates, because the analysis
+The static IR drop at SS from these feed points is 2.11% on VDD (13.3 mV) and
+2.04% on VSS (12.8 mV), against the specification's 3% per rail (signoff
+``ir``, run signoff-r8). Both figures are estimates, because the analysis
 spreads signoff's power of the final database at SS over the workload,
-157.4 mW, of which 127.6 mW is in the 20 banks, and the banks' own power
-comes from the SRAM's typical-only model. Each bank was taken at 6.38 mW in the
-drop: 3.38 mW from the SRAM's Liberty power (3.23 mW internal, 0.13 mW
-leakage and 0.02 mW switching) and the 3 mW a bank that the specification assumes, which signoff adds
-to it. The drop is therefore above what 3 mW a bank alone would give.
+102.4 mW, of which 72.7 mW is in the 20 banks, and the banks' own power
+comes from the SRAM's typical-only model. A bank was taken at 3.63 mW in the
+drop on average: 0.63 mW from the SRAM's Liberty power (0.50 mW internal,
+mostly on the clock edges that its gate passes, and 0.13 mW leakage) and the
+3 mW a bank that the specification assumes, which signoff adds to it.
 
 Views
 -----
 
 ``make views`` builds the views from the final database of ``make signoff``
 and signoff's extraction of it, into ``build/views``, and checks them. The
-views of run signoff-r6 pass every check below, and ``make views-selftest``
+views of run signoff-r8 pass every check below, and ``make views-selftest``
 on them saw each check fail on its bad input.
 
 .. list-table::

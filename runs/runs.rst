@@ -562,6 +562,11 @@ record of each run gives its figures, causes and picture.
      - routed to 0 markers, ECO stage 4 swaps (setup +1.47 ps at SS, hold
        +2.62 ps at FF in the stage's timing), stopped before signoff when the
        session ended; up to global route it matches run grt-r7
+   * - signoff-r8 (release 1.2)
+     - ``175c061``
+     - SIGNOFF PASS with the lock, every own check passed; release 1.2's flow
+       with the last_len and ring-reset mends of the RTL, power 102.36 mW at
+       SS, the ECO stage swapped nothing
 
 Between release 1.0 and run signoff-r2 the tree step gained the payload gates
 (run tree-r3) and the per-register payload bits (run tree-r2), the row net
