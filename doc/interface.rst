@@ -745,9 +745,10 @@ and ``ring_out_valid`` is low.
      - lost
 
 A clear that is pending in CONTROL when the ring reset begins is dropped,
-unless a transfer in flight already carries it. A clear pending during a core reset is applied after the
-reset, when the counters are already 0. With both resets together, the first
-column applies to the core domain and the second to the ring domain.
+unless a transfer in flight already carries it. A clear pending during a core
+reset is applied after the reset, when the counters are already 0. With both
+resets together, the first column applies to the core domain and the second to
+the ring domain.
 
 After a core reset the crossbar writes the empty record to every entry, 256
 cycles with all banks in parallel, and ``desc_ready`` stays low during the
@@ -778,5 +779,6 @@ ended, the copy can hold a snapshot taken before the core reset for a few
 The first flit that the node takes after a ring reset, at edge 3 after the
 rise, is served. A read of CONTROL then returns 1 (tracking enable 1, no clear
 pending), or 3 while a transfer that carries a clear still waits for the core
-to leave reset, and a read of STATUS returns the core's state. A payload word taken
-at edge 3 after the rise of ``core_rst_n`` leaves the slice two cycles later.
+to leave reset, and a read of STATUS returns the core's state. A payload word
+taken at edge 3 after the rise of ``core_rst_n`` leaves the slice two cycles
+later.
