@@ -125,13 +125,38 @@ shift (``entry_data[28]`` from store 3 to store 4). The payload stage-1 gate
 enables that set the worst setup at global route in run grt-r7 are not among
 the worst paths here.
 
-Power splits into 27.4 mW internal, 11.6 mW switching and 3.4 mW leakage in
-signoff's per-instance table, plus the 60 mW that signoff adds for the 20
-SRAMs. ``make power-units`` gives the SRAM macros 12.69 mW of that table (10.05
-internal, 2.58 leakage), the clock tree 9.33 mW, the payload pipe 9.14, the
-merge 4.70, the crossbar 2.87, the tracker 1.57, the classifier 1.03, the
-intake 0.89 and the ring node 0.14 mW. In run signoff-r6 the macros drew
-67.58 mW of the table. The drop in IR follows from the lower current.
+Power at SS on the workload, signoff's ``power`` figures and ``make
+power-units`` on signoff's per-instance table (the release 1.1 column splits
+run signoff-r6's table with the same script):
+
+==============================  ==============  ==============
+mW                              signoff-r6      signoff-r8
+==============================  ==============  ==============
+``power_mw``                    157.36          102.36
+internal, per-instance table    81.8            27.42
+switching                       12.2            11.58
+leakage                         3.3             3.36
+added by signoff, 3 mW a macro  60.0            60.0
+macro group                     127.6           72.69
+clock group                     9.9             9.61
+sequential group                10.0            9.87
+combinational group             9.9             10.18
+SRAM macros (table only)        67.58           12.69
+clock tree                      9.64            9.33
+payload pipe                    8.98            9.14
+merge                           4.73            4.70
+crossbar                        2.82            2.87
+tracker                         1.57            1.57
+classifier                      1.01            1.03
+intake                          0.88            0.89
+ring node                       0.14            0.14
+==============================  ==============  ==============
+
+The specification's section Power derives 102.80 mW from the workload's own
+chip enable shares in this run's activity, and signoff's 102.36 mW lies 0.4%
+under it (``make sram-clock-power``). The SRAM macros' own power fell by
+54.9 mW, and every other unit is within 0.4 mW of release 1.1. The IR drop
+fell with the current.
 
 Own clock report, each corner in a session of its own: at the tree step
 (4_cts, parasitics estimated from placement), at global route (5_1_grt,
