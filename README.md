@@ -144,10 +144,9 @@ needs. Side by side, with a log per group in `build/ci`, it runs the unit
 testbenches, the case check, `signoff run --only
 lock,design,bench,coverage,mutants`, the flow through placement with its
 checks and a scan shift, the VT-swap ECO's bad-input test on a small routed
-design, and `signoff run --early` on the placed database. `.ci/run` took 1,397 s
-(23 min) on a clean clone of commit `7537b42`, its first six minutes beside
-the end of the release bars' run. The flow to placement (1,175 s) sets that
-time, against the 20 minutes that CI aims at.
+design, and `signoff run --early` on the placed database. `.ci/run` took 772 s (13 min) on a clean clone of commit `0263f2b`
+with an empty HOME and the machine otherwise idle. The flow to placement
+(663 s) sets that time, against the 20 minutes that CI aims at.
 
 `make signoff` builds the block from a clean checkout to GDS, runs the
 sign-off command, and then runs the project's own checks, the clock report at
