@@ -102,6 +102,14 @@ measured 102.4 mW (157.4 mW in release 1.1).
 Commit `9490125` (run signoff-r7) was routed but not signed off, and its
 record stays in runs/grt-r7.rst.
 
+No ECO script applies to release 1.2's database, because its own flow met
+every goal. The scripts of earlier ECO and flow trials stay in runs/, outside
+the build and CI, beside the records of the runs they served, and run on the
+database of the commit named here: eco-r1.tcl (`eab3f50`), eco-route-p8.tcl
+(`ca44eed`), eco-in-session.tcl (`ca0bf62`), eco-scan-tail.tcl (`62d46de`),
+grt-r3a-gate-enables.tcl (`3872b47`), post-grt-p7.tcl (`8dd1428`) and
+route-r2d-ndr.tcl (`7d58ab6`).
+
 Open and known weaknesses in release 1.2, none of them on signoff/pending:
 
 - After both resets, when the ring reset ends after the core reset, the
