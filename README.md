@@ -104,8 +104,8 @@ record stays in runs/grt-r7.rst.
 
 No ECO script applies to release 1.2's database, because its own flow met
 every goal. The scripts of earlier ECO and flow trials stay in runs/, outside
-the build and CI, beside the records of the runs they served, and run on the
-database of the commit named here: eco-r1.tcl (`eab3f50`), eco-route-p8.tcl
+the build and CI, beside the records of the runs they served. Each belongs to
+the flow of the commit named with it: eco-r1.tcl (`eab3f50`), eco-route-p8.tcl
 (`ca44eed`), eco-in-session.tcl (`ca0bf62`), eco-scan-tail.tcl (`62d46de`),
 grt-r3a-gate-enables.tcl (`3872b47`), post-grt-p7.tcl (`8dd1428`) and
 route-r2d-ndr.tcl (`7d58ab6`).
