@@ -74,6 +74,7 @@ module srt_ring_node
   logic [COUNTERS*COUNTER_W-1:0] counter_copy;
   logic                          copy_clk;
   logic                          copy_load;
+  logic                          copy_discard;
   logic                          init_done_sync;
   logic                          core_running;
   logic                          core_in_reset;
@@ -308,6 +309,20 @@ module srt_ring_node
 
   // The copy reads zero while the core is in reset, which is what its counters hold then.
   // This also gives the copy a known value after power-up without a reset of its own.
+  // A transfer held through the core reset can still be taken after core_in_reset falls,
+  // when a ring reset or the handshake delays it: it carries counts from before the core
+  // reset, or power-up content. So the first take after the core reset loads 0 as well.
+  // The core starts no snapshot after its reset until that transfer is acknowledged, and
+  // a snapshot that it starts on leaving reset holds the counts of the init sweep, all 0,
+  // so the copy loses no count.
+  always_ff @(posedge ring_clk) begin
+    if (core_in_reset) begin
+      copy_discard <= 1'b1;
+    end else if (snapshot_capture) begin
+      copy_discard <= 1'b0;
+    end
+  end
+
   assign copy_load = snapshot_capture | core_in_reset;
 
   srt_clock_gate u_copy_gate (
@@ -318,7 +333,7 @@ module srt_ring_node
   );
 
   always_ff @(posedge copy_clk) begin
-    if (core_in_reset) begin
+    if (core_in_reset | copy_discard) begin
       counter_copy <= '0;
     end else begin
       counter_copy <= snapshot;
