@@ -738,7 +738,7 @@ and ``ring_out_valid`` is low.
      - core_in_reset reads 1, init_done reads 0
      - shows the core's state
    * - node's counter copy
-     - 0, then the first snapshot after the reset (see below)
+     - 0, then the first snapshot after the reset
      - kept
    * - flits in the node
      - forwarded and served as usual
@@ -772,9 +772,7 @@ takes it. After a core reset this is during the init sweep, when the counters
 are already 0. The core's copy of tracking enable is the word in flight until
 the transfer that follows, which carries the reset word. Likewise a core reset
 never changes the request of a counter snapshot in flight, so the node's copy
-is always one whole snapshot. When a ring reset ends after a core reset has
-ended, the copy can hold a snapshot taken before the core reset for a few
-``ring_clk`` cycles before the first snapshot after it arrives.
+is always one whole snapshot.
 
 The first flit that the node takes after a ring reset, at edge 3 after the
 rise, is served. A read of CONTROL then returns 1 (tracking enable 1, no clear

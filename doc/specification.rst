@@ -665,7 +665,11 @@ the counters live in the core domain. Three crossings join them, all through
   snapshot register in one cycle and toggles a request. The node copies the
   snapshot into its own registers and acknowledges, and the core then takes
   the next snapshot. A core reset holds the request of a snapshot in flight
-  and clears it only between transfers.
+  and clears it only between transfers. The node loads 0 in place of the
+  snapshot while it sees the core in reset and at its first take after that,
+  because the transfer of that take can be one held through the core reset.
+  A snapshot that the core starts on leaving reset holds the counts of the
+  init sweep, which are 0 as well.
 * Status. init_done and the core's synchronized reset reach the ring through
   two-flop synchronizers.
 
@@ -1233,7 +1237,13 @@ behavioural model of the macro.
        and of the snapshot must find its data unchanged from one core period
        before to 100 ps after it. A bench that loads the reset word as the
        ring reset acts, as release 1.1 did, or changes the snapshot after a
-       take, fails it.
+       take, fails it. Once the node has seen the core in reset, the copy and
+       every counter read must be 0 or a snapshot taken after the reset, over
+       seven orders of the two resets at the minimum length, each at 60 points
+       across a snapshot transfer, and over 100 power-ups from random register
+       contents with the ring reset ending after the core's. A bench that
+       keeps the copy's discard flag low fails it, as does the node of release
+       1.2 (997 errors).
    * - classifier unit testbench
      - every counter across the carries into bits 16 and 32 and the wrap at
        2\ :sup:`48`, from values deposited into its segments, and clears

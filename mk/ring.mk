@@ -12,8 +12,9 @@ $(RING_BENCH): $(RING_SOURCES)
 
 # The second run takes the live counter as the expected high word, which the hold register must
 # defeat. The third loads the reset word into the held control word as a ring reset acts, and the
-# fourth changes the snapshot just behind a ring take, which the stability check must catch. These
-# three runs have to fail.
+# fourth changes the snapshot just behind a ring take, which the stability check must catch. The
+# fifth keeps the copy's discard flag low, so a transfer held through a core reset reaches the copy
+# with counts from before the reset, which the copy check must catch. These four runs have to fail.
 .PHONY: ring-test
 ring-test: $(RING_BENCH)
 	$(RING_BENCH) +verilator+rand+reset+2 +verilator+seed+$(RING_SEED) > $(RING_BUILD)/ring_test.log
@@ -30,6 +31,10 @@ ring-test: $(RING_BENCH)
 	grep -m 3 -E '^(ERROR|BENCH)' $(RING_BUILD)/ring_test_snapshot_moves.log
 	grep -q -E '^ERROR .*(took the snapshot|snapshot changed [0-9]+ ps)' $(RING_BUILD)/ring_test_snapshot_moves.log
 	grep -q '^BENCH FAIL' $(RING_BUILD)/ring_test_snapshot_moves.log
+	$(RING_BENCH) +verilator+rand+reset+2 +verilator+seed+$(RING_SEED) +copy_discard_off > $(RING_BUILD)/ring_test_no_discard.log
+	grep -m 3 -E '^(ERROR|BENCH)' $(RING_BUILD)/ring_test_no_discard.log
+	grep -q -E '^ERROR .*not 0 or a snapshot since the core reset' $(RING_BUILD)/ring_test_no_discard.log
+	grep -q '^BENCH FAIL' $(RING_BUILD)/ring_test_no_discard.log
 
 .PHONY: ring-lint
 ring-lint:
