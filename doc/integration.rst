@@ -9,8 +9,8 @@ north, and the capture indexer takes the verdicts on the east. The control ring
 runs from the west edge of a slice to its east edge and on to the next slice.
 
 The block is handed over as the views of section Views. Every figure below
-describes the final database of run signoff-r8, ``make signoff`` from a clean
-checkout of commit ``175c061`` (release 1.2, signed off). A figure that rests
+describes the final database of run signoff-r9, ``make signoff`` from a clean
+checkout of commit ``42980de`` (release 1.3, signed off). A figure that rests
 on the SRAM's typical-only timing or power view is an estimate and is marked
 as such. What is seen at the ports and registers is specified in
 *Creamery-SRT interface*.
@@ -25,7 +25,7 @@ cells (every flop at the area of its scan flop) and 28,090 um2 of macros, which
 at 48% fix a core of 381.35 x 189.00 um (72,075 um2) inside a die of 385.67 x
 193.32 um (74,557 um2). The abstract gives this outline (SIZE 385.668 BY
 193.32), within the specification's die area of 74,560 um2, and the final
-database of run signoff-r8 has this outline.
+database of run signoff-r9 has this outline.
 
 Each slice takes a slot of exactly this outline in the slice row, in
 orientation R0, so that the payload pins face the parser to the south and the
@@ -94,7 +94,7 @@ from. Every pin of the abstract is checked against the database shape by shape.
 
 .. begin generated pins, scripts/doc_tables.py
 
-Pin positions of the final database of run signoff-r8, 2,482 signal pins. A bus
+Pin positions of the final database of run signoff-r9, 2,482 signal pins. A bus
 is given as runs of consecutive bits, from the first bit named to the last, with the
 mean pitch. Positions are pin centers in um from the die's lower left corner.
 
@@ -317,16 +317,16 @@ The port budgets count from the mean ``core_clk`` arrival at the slice's flops,
 and from the mean ``ring_clk`` arrival for the ring ports. The chip top
 balances its tree so that the neighbours' port registers see their clock at
 that arrival, which the table gives at each corner. The specification holds the
-slice's port registers within 30 ps of the mean. In run signoff-r8 every
-group meets this. The descriptor registers lie within 15.5 ps of the mean at FF
-and 25.6 ps at SS, the verdict registers within 12.4 and 12.0 ps, the
-``payload_in`` registers within 19.4 and 26.7 ps and the ``payload_out``
-registers within 16.3 and 23.2 ps (own clock report). Signoff's port skew is
-26.7 ps at SS against the 41.65 ps that it allows.
+slice's port registers within 30 ps of the mean. In run signoff-r9 every
+group meets this. The descriptor registers lie within 10.0 ps of the mean at FF
+and 15.2 ps at SS, the verdict registers within 11.6 and 16.6 ps, the
+``payload_in`` registers within 13.1 and 20.6 ps and the ``payload_out``
+registers within 14.4 and 20.8 ps (own clock report). Signoff's port skew is
+20.8 ps at SS against the 41.65 ps that it allows.
 
 .. begin generated insertion, scripts/doc_tables.py
 
-Clock insertion delay of the final database of run signoff-r8, with signoff's
+Clock insertion delay of the final database of run signoff-r9, with signoff's
 extraction, from the clock pin to the flops' clock pins, in ps: the mean, and in
 parentheses the earliest and the latest flop.
 
@@ -345,93 +345,93 @@ parentheses the earliest and the latest flop.
      -
      - every flop
      - 11,389
-     - 480.2 (452.5 to 547.9)
-     - 362.6 (346.6 to 411.3)
-     - 296.0 (283.2 to 332.9)
+     - 459.4 (426.2 to 578.6)
+     - 347.5 (322.5 to 433.3)
+     - 284.2 (264.3 to 350.2)
    * - ``ring_clk``
      -
      - every flop
-     - 610
-     - 188.3 (166.4 to 225.6)
-     - 141.1 (124.0 to 169.2)
-     - 115.3 (100.8 to 138.4)
+     - 611
+     - 174.3 (170.1 to 180.2)
+     - 131.2 (127.4 to 137.7)
+     - 107.4 (103.6 to 113.9)
    * - ``core_clk``
      - west
      - ``desc_*``
      - 100
-     - 483.0 (481.2 to 505.6)
-     - 363.9 (362.2 to 382.1)
-     - 296.3 (294.6 to 311.5)
+     - 446.1 (444.2 to 469.1)
+     - 337.4 (335.6 to 355.4)
+     - 276.1 (274.3 to 290.8)
    * - ``core_clk``
      - east
      - ``verd_*``
      - 142
-     - 484.5 (471.0 to 492.0)
-     - 370.0 (360.6 to 375.1)
-     - 304.7 (297.7 to 308.4)
+     - 454.2 (442.7 to 460.9)
+     - 349.9 (341.0 to 355.6)
+     - 290.5 (283.3 to 295.8)
    * - ``core_clk``
      - south
      - ``payload_in_*``
      - 1,089
-     - 481.3 (470.5 to 506.8)
-     - 363.7 (355.7 to 384.9)
-     - 296.8 (289.6 to 315.3)
+     - 462.5 (442.1 to 479.9)
+     - 349.8 (334.6 to 363.9)
+     - 285.6 (273.3 to 297.3)
    * - ``core_clk``
      - north
      - ``payload_out_*``
      - 1,089
-     - 481.4 (470.7 to 503.3)
-     - 363.9 (355.9 to 381.6)
-     - 297.0 (289.4 to 312.3)
+     - 462.9 (442.3 to 480.2)
+     - 350.1 (334.9 to 364.7)
+     - 285.9 (273.6 to 298.6)
    * - ``core_clk``
      - west
      - ``scan_in[0:14]``
      - 15
-     - 474.8 (456.3 to 482.6)
-     - 359.1 (347.9 to 364.5)
-     - 293.5 (287.0 to 298.2)
+     - 456.9 (444.8 to 472.2)
+     - 346.2 (336.7 to 355.4)
+     - 283.6 (275.4 to 289.2)
    * - ``core_clk``
      - east
      - ``scan_out[0:14]``
      - 15
-     - 480.4 (472.0 to 490.6)
-     - 363.5 (356.9 to 374.5)
-     - 297.0 (290.5 to 308.2)
+     - 452.1 (439.0 to 466.0)
+     - 342.0 (332.8 to 351.4)
+     - 279.7 (272.5 to 286.7)
    * - ``ring_clk``
      - west
      - ``ring_in_*``
      - 49
-     - 174.3 (172.9 to 180.9)
-     - 130.8 (129.5 to 138.1)
-     - 106.7 (105.4 to 114.1)
+     - 172.0 (170.8 to 179.5)
+     - 129.1 (127.9 to 137.0)
+     - 105.3 (104.1 to 113.1)
    * - ``ring_clk``
      - east
      - ``ring_out_*``
      - 49
-     - 173.4 (172.1 to 180.8)
-     - 130.3 (129.1 to 138.0)
-     - 106.4 (105.1 to 114.0)
+     - 171.7 (170.1 to 179.7)
+     - 129.0 (127.4 to 137.1)
+     - 105.3 (103.6 to 113.2)
    * - ``ring_clk``
      - west
      - ``scan_in[15]``
      - 1
-     - 174.2 (174.2 to 174.2)
-     - 131.0 (131.0 to 131.0)
-     - 106.9 (106.9 to 106.9)
+     - 175.0 (175.0 to 175.0)
+     - 132.1 (132.1 to 132.1)
+     - 108.4 (108.4 to 108.4)
    * - ``ring_clk``
      - east
      - ``scan_out[15]``
      - 1
-     - 220.8 (220.8 to 220.8)
-     - 163.7 (163.7 to 163.7)
-     - 132.2 (132.2 to 132.2)
+     - 174.0 (174.0 to 174.0)
+     - 130.8 (130.8 to 130.8)
+     - 106.8 (106.8 to 106.8)
 
 .. end generated insertion
 
 The delays are measured from the clock pin with an ideal edge there, as the
 Liberty models see it. Signoff's mean arrival, which includes the
-``BUFx8_ASAP7_75t_R`` driver that the SDC assumes, is 494.8 ps at SS,
-370.9 ps at TT and 301.3 ps at FF for ``core_clk`` (run signoff-r8). The
+``BUFx8_ASAP7_75t_R`` driver that the SDC assumes, is 475.0 ps at SS,
+356.3 ps at TT and 289.8 ps at FF for ``core_clk`` (run signoff-r9). The
 Liberty models also give the insertion delay of each clock pin as its
 ``min_clock_tree_path`` and ``max_clock_tree_path``.
 
@@ -528,7 +528,7 @@ Payload bus
 -----------
 
 The payload bus crosses the slice in exactly two register stages, on all 1,088
-data bits (layout report, run signoff-r8) and on the valid. Stage 1 is a row of
+data bits (layout report, run signoff-r9) and on the valid. Stage 1 is a row of
 flops along the south side of the center channel, and stage 2 a row along its
 north side. Each stage sits about 84 um of macro row and up to 10 um of channel
 from its pins, which is what the slice's 393 ps part of the budget pays for.
@@ -564,7 +564,7 @@ bank's macro to x5 and times each stage, with signoff's extraction.
 
 .. begin generated latency, scripts/doc_tables.py
 
-Bank read latency of the final database of run signoff-r8, from the crossbar input
+Bank read latency of the final database of run signoff-r9, from the crossbar input
 register to the merge input register, with the worst slack of its stages (setup at SS,
 hold at FF, signoff's extraction).
 
@@ -578,90 +578,90 @@ hold at FF, signoff's extraction).
      - Worst hold slack at FF (ps)
    * - 0
      - 6
-     - +112.4
-     - +9.2
+     - +175.6
+     - +16.1
    * - 1
      - 6
-     - +145.7
-     - +9.2
+     - +124.2
+     - +16.1
    * - 2
      - 6
-     - +199.0
-     - +9.2
+     - +132.2
+     - +16.1
    * - 3
      - 6
-     - +125.3
-     - +9.2
+     - +161.8
+     - +16.1
    * - 4
      - 6
-     - +182.2
-     - +9.2
+     - +155.3
+     - +11.5
    * - 5
      - 6
-     - +142.2
-     - +7.8
+     - +140.4
+     - +10.1
    * - 6
      - 6
-     - +135.6
-     - +9.2
+     - +157.2
+     - +16.1
    * - 7
      - 6
-     - +147.5
-     - +8.8
+     - +113.9
+     - +10.4
    * - 8
      - 6
-     - +189.0
-     - +9.2
+     - +166.3
+     - +12.6
    * - 9
      - 6
-     - +150.3
-     - +9.2
+     - +145.1
+     - +14.9
    * - 10
      - 6
-     - +136.4
-     - +9.2
+     - +176.6
+     - +12.8
    * - 11
      - 6
-     - +125.3
-     - +9.2
+     - +127.8
+     - +14.9
    * - 12
      - 6
-     - +186.1
-     - +9.2
+     - +175.4
+     - +11.2
    * - 13
      - 6
-     - +131.2
-     - +9.2
+     - +113.6
+     - +12.2
    * - 14
      - 6
-     - +180.6
-     - +9.2
+     - +167.5
+     - +10.3
    * - 15
      - 6
-     - +136.4
-     - +9.2
+     - +95.5
+     - +16.1
    * - 16
      - 6
-     - +116.7
-     - +8.1
+     - +65.5
+     - +16.1
    * - 17
      - 6
-     - +101.1
-     - +8.1
+     - +97.7
+     - +16.1
    * - 18
      - 6
-     - +90.6
-     - +8.1
+     - +81.7
+     - +16.1
    * - 19
      - 6
-     - +146.1
-     - +8.1
+     - +95.3
+     - +12.6
 
 .. end generated latency
 
 The read latency is 6 cycles for every bank, so it is equal for all 20 banks
 and within the specification's 7 cycles. Every stage meets setup at SS, with
-+90.6 ps on the worst stage (bank 18), and hold at FF, with +7.8 ps on
++65.5 ps on the worst stage (bank 16), and hold at FF, with +10.1 ps on
 the worst (bank 5). Every stage into or out of the macro rests on the SRAM's
 typical-only timing view, so these slacks are estimates.
 
@@ -688,7 +688,7 @@ scanned.
 
 .. begin generated scan, scripts/doc_tables.py
 
-Scan chains of the final database of run signoff-r8, as stitched after global
+Scan chains of the final database of run signoff-r9, as stitched after global
 placement and reordered after the clock tree.
 
 .. list-table::
@@ -777,7 +777,7 @@ placement and reordered after the clock tree.
      - ``scan_out[14]``
    * - 15
      - ring_clk
-     - 610
+     - 611
      - ``scan_in[15]``
      - ``scan_out[15]``
 
@@ -788,7 +788,7 @@ Power
 
 The slice has one supply pair, VDD and VSS, with an M8 and M9 mesh on top. Its
 supply pins are the M9 straps of that mesh. In the final database of run
-signoff-r8 these are 70 VDD and 71 VSS straps, 1.7 um wide, running from
+signoff-r9 these are 70 VDD and 71 VSS straps, 1.7 um wide, running from
 south to north over the core (y 2.151 to 191.169 um), VDD and VSS alternating,
 each net at a 5.4 um pitch. The straps cover the whole core, the banks
 included.
@@ -800,11 +800,11 @@ points per net. Each feeds the nearest M9 strap of its net
 floorplan's grid). Drop in the package, the bumps and the chip's own grid
 belongs to the chip.
 
-The static IR drop at SS from these feed points is 2.11% on VDD (13.3 mV) and
-2.04% on VSS (12.8 mV), against the specification's 3% per rail (signoff
-``ir``, run signoff-r8). Both figures are estimates, because the analysis
+The static IR drop at SS from these feed points is 1.97% on VDD (12.4 mV) and
+1.92% on VSS (12.1 mV), against the specification's 3% per rail (signoff
+``ir``, run signoff-r9). Both figures are estimates, because the analysis
 spreads signoff's power of the final database at SS over the workload,
-102.4 mW, of which 72.7 mW is in the 20 banks, and the banks' own power
+101.9 mW, of which 72.7 mW is in the 20 banks, and the banks' own power
 comes from the SRAM's typical-only model. A bank was taken at 3.63 mW in the
 drop on average: 0.63 mW from the SRAM's Liberty power (0.50 mW internal,
 mostly on the clock edges that its gate passes, and 0.13 mW leakage) and the
@@ -815,7 +815,7 @@ Views
 
 ``make views`` builds the views from the final database of ``make signoff``
 and signoff's extraction of it, into ``build/views``, and checks them. The
-views of run signoff-r8 pass every check below, and ``make views-selftest``
+views of run signoff-r9 pass every check below, and ``make views-selftest``
 on them saw each check fail on its bad input.
 
 .. list-table::

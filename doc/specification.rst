@@ -1037,7 +1037,7 @@ activity of run signoff-r6, bank 5 at 0.74 and the others at 0.09 to 0.15), so
 the SRAM clocks take 3.10 x 3.23 = 10.0 mW in place of 64.6 mW. From the
 157.36 mW of release 1.1 (run signoff-r6) the slice is then expected to draw
 157.36 − 64.56 + 10.00 = 102.8 mW at SS on the workload. The 60 mW that signoff
-adds for the 20 SRAMs stays in that figure. Run signoff-r8 measured 102.36 mW.
+adds for the 20 SRAMs stays in that figure. Run signoff-r9 measured 101.91 mW.
 ``make sram-clock-power`` derives this figure from the run's own activity and
 holds signoff's power to within 10% of it.
 

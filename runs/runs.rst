@@ -507,6 +507,22 @@ run is described in the record named in the first column.
      - 0
      - 
      - 
+   * - signoff-r8 (release 1.2), make signoff of 175c061: SIGNOFF PASS with the lock, own checks pass
+     - final database
+     - +7.5 (signoff, SS)
+     - 0
+     - +3.9 (signoff, FF)
+     - 0
+     - 0 (signoff drc)
+     - 36,398
+   * - signoff-r9 (release 1.3), make signoff of 42980de: SIGNOFF PASS with the lock, own checks pass
+     - final database
+     - +9.5 (signoff, SS)
+     - 0
+     - +0.2 (signoff, FF)
+     - 0
+     - 0 (signoff drc)
+     - 36,302
 
 Sign-off history
 ----------------
@@ -567,6 +583,11 @@ record of each run gives its figures, causes and picture.
      - SIGNOFF PASS with the lock, every own check passed; release 1.2's flow
        with the last_len and ring-reset mends of the RTL, power 102.36 mW at
        SS, the ECO stage swapped nothing
+   * - signoff-r9 (release 1.3)
+     - ``42980de``
+     - SIGNOFF PASS with the lock, every own check passed; release 1.2 with
+       the ring node's counter copy loading 0 at the first take after a core
+       reset, the ECO stage swapped one input buffer (hold at FF +0.23 ps)
 
 Between release 1.0 and run signoff-r2 the tree step gained the payload gates
 (run tree-r3) and the per-register payload bits (run tree-r2), the row net
