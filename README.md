@@ -175,9 +175,11 @@ needs. Side by side, with a log per group in `build/ci`, it runs the unit
 testbenches, the case check, `signoff run --only
 lock,design,bench,coverage,mutants`, the flow through placement with its
 checks and a scan shift, the VT-swap ECO's bad-input test on a small routed
-design, and `signoff run --early` on the placed database. `.ci/run` took 772 s (13 min) on a clean clone of commit `0263f2b`
-with an empty HOME and the machine otherwise idle. The flow to placement
-(663 s) sets that time, against the 20 minutes that CI aims at.
+design, and `signoff run --early` on the placed database. `.ci/run` took
+1,094 s (18 min) on a clean clone of commit `8864028` with an empty HOME and
+the machine otherwise idle. The flow to placement (896 s) sets that time,
+against the 20 minutes that CI aims at (772 s on commit `0263f2b`, with 663 s
+of placement).
 
 `make signoff` builds the block from a clean checkout to GDS, runs the
 sign-off command, and then runs the project's own checks, the clock report at
